@@ -1,0 +1,19 @@
+# TOOLS
+SYNTH_EXE := /usr/local/bin/gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+SIM_EXE := /usr/local/bin/poppy
+EQUIV_EXE := /usr/local/bin/eqcheck
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+
+# SYNTHESIS
+# $(call synthesize,RTL files with the package first,output folder,SDC,run-time SRAM views)
+synthesize = SYNTH_RTL="$(1)" SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_VIEWS=$(4) SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }; \
+	grep -h "\\[FLOW-040\\]" $(2)/synth.log
+
+# LAYOUT
+# The flow runs its steps in the layout tool, and $(call layout_script,SCRIPT) runs a script of ours.
+OPENROAD_EXE := $(PNR_EXE)
+layout_script = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(1)
