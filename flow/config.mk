@@ -1,0 +1,58 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/tools/tools.mk
+export OPENROAD_EXE
+
+# DESIGN
+export DESIGN_NAME = eland_prf
+export DESIGN_NICKNAME = eland_prf
+export PLATFORM = sky130hd
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export NUM_CORES ?= 8
+export SKIP_REPORT_METRICS = 1
+
+# SYNTHESIS
+# The flow starts from the netlist of our own synthesis step.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/eland_prf.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# LIBRARIES
+# The SRAM views are run-time copies (flow/macro_views.tcl): antenna gate areas added, and their
+# 0.04 ns pin limit removed. They have a typical view only, which both corners read.
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Flops without a scan twin stay barred after synthesis too.
+export DONT_USE_CELLS += sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_* sky130_fd_sc_hd__dfrbp_* \
+  sky130_fd_sc_hd__dfrtn_* sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__edfxbp_* \
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+
+# FLOORPLAN
+# Fixed from the first synthesis (300,344 um2 of cells) by flow/outline.tcl, which make outline runs:
+# 46% starting utilization at 3:2.
+export DIE_AREA ?= 0 0 2699.74 1808.80
+export CORE_AREA ?= 10.12 10.88 2689.62 1797.92
+# Pins are placed with the floorplan, which makes the flow skip its own pin placement.
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+
+# Signals route on met1 to met4, and met5 carries the supply grid alone.
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
