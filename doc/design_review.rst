@@ -1,0 +1,31 @@
+=======================
+Eland-PRF design review
+=======================
+
+The plan was checked before design work by working concrete cases through it and recomputing its budgets.
+Each row is a case that failed on the plan, with its severity, the change made or the reason for none, and
+the testbench run or flow check that covers it. The specification describes every fix as the design now is.
+
+.. csv-table::
+   :header: "id", "failing case", "severity", "fix", "covered by"
+   :widths: 4, 40, 7, 29, 20
+
+   "R1", "The page clear raced the old event's last writes. The bank cleared the valid flops when the closing marker reached its queue heads, one edge before the last update's write landed, so a stale valid bit was left. The same pattern two events later started from the old flags and gave a false road from one hit, or missed one. The bank's end of event could also reach the output a cycle ahead of its last road.", "high", "The closing marker goes down the update pipeline and clears the page as it leaves the write stage. Entries of the event after next wait for the clear. Forwarding matches the two previous slots by age. The token enters the road queue behind the event's last road.", "review: a pattern updated last in event N and hit once on a new layer in N + 2, and a road fired on the last update of N ahead of the end-of-event word of N"
+   "R2", "Throughput had no headroom and lost lookup cycles. Four lanes reading one word per cycle give one hit per cycle and no more. The end-of-event word took a lookup cycle (970 per kcycle at 8 hits per link and event), the credit rule stalled lookups with the bank idle, and a bank with one open event tied every lane to the slowest (0.54 to 0.83 hit per cycle on uneven events).", "high", "The end-of-event word is carried as a flag on the last word's entries. A candidate buffer separates lookups from the credit loop. Each bank keeps two events open. A second lookup port was not adopted, because the requirements fix two entries read per cycle.", "workload (``hits_per_kcycle`` at least 990), unequal (rate reported), saturate (``bank_updates_per_kcycle``)"
+   "R3", "The credit rule was one word short. It counted room for the words already read but not for the word being issued, so three words of two bank-0 candidates each, read back to back with 4 credits showing, put 9 entries into a queue of 8.", "high", "The credits cover every word in flight plus the word being issued.", "review: consecutive words with every entry in one bank while its queue is nearly full, and an assertion in every run that no queue is written when full"
+   "R4", "The macro pins did not fit the core boundary. The SRAMs have address, select and clock pins on both side edges and address bits on the outer edge, so macros flush with the core edges could not be connected. The rows took 2505.8 of 2680 um without adding up, and a 60 um gap at the south pins had 124 to 162 nets for about 144 tracks.", "high", "End channels of 20 um, 60 um between like macros and about 193 um between index and bank macros. The south pins may spread under lane 2's index macro. The update loop and arbitration budgets count the route round each macro.", "floorplan check in CI and global route of the first placed design"
+   "R5", "Events could not realign. Lanes numbered events by counting end-of-event words. After a core reset in mid-traffic with lane 0 inside event 17 and lane 1 inside 18, every later event mixed two collisions. One lost end-of-event word had the same effect for the rest of the run.", "high", "Events are known by their tag and the page is tag bit 0. A tag ahead closes the lane's event with an implied marker and a tag behind is dropped, both counted. After a core reset each lane discards through its first end-of-event word and the lanes start together at the newest next tag.", "resets (core reset in mid-traffic with the links skewed by an event), errors (lost end-of-event word)"
+   "R6", "Configuration writes while disabled and drained either corrupted the open event or could never be made. Disabling in mid-event and changing the threshold from 6 to 4 lost a road on the event's remaining hits, and 4 to 6 fired one twice. Waiting for no open event did not end while the rest of the event waited at the links.", "high", "Clearing enable stops the block after the newest started event. Drained means every lane has stopped there, every store is empty and that event's end-of-event road word has been sent. Threshold, dead mask and index accesses are allowed only then.", "control (disable in mid-event, wait for drained, change threshold and dead mask, re-enable, roads by event, and an access before drained that ends in an error)"
+   "R7", "Resetting the crossing's held fields lost accesses. An APB reset after the core had sampled the request made a write with cleared address and data, a write of zeros to CTRL. A core reset after the acknowledge was sampled completed a read with OKAY and zero data.", "medium", "Only the request and acknowledge levels are reset. The held address, data and direction and the held read data have no reset.", "resets (each reset swept over every phase of an APB write and read), reset_random"
+   "S1", "A full road queue of the next event could hang a bank. At threshold 6, with lanes 0 to 2 in event N + 1 and lane 3 still in N, the road queue of N + 1 filled while the merge sent only roads of N. Stalling the pipeline would also hold lane 3's entries of N, and N would never close.", "high", "Issue rule in the bank: an entry or closing marker issues only when its page's road queue has room, counting the roads that the pipeline could add, and the other page goes on.", "review: the late-lane case with many roads"
+   "S2", "The flags and slots of a road depend on the interleaving. At threshold 6 a pattern hit on all eight layers fires with layers 0 to 5 or with layers 2 to 7, as the arbitration falls, and a check against one fixed order rejects correct roads.", "medium", "Specified as any interleaving that keeps each lane's order, taken at the update that first reaches the threshold. The bench checks roads against that rule.", "road check of every run, and review: a pattern hit on all eight layers"
+   "S3", "In the ECO revision ``dead_cap`` sits in CTRL beside ``enable``. A rule that allowed the ECO bit to be written only while drained would refuse the write that clears enable, and the block could then be stopped only by a reset.", "medium", "A CTRL write while not drained updates ``enable``, keeps ``dead_cap`` and ends without an error.", "the ECO revision's bench, control run with ``dead_cap`` both kept and changed"
+   "S4", "Disabling before the first event had started never reached drained. With the lanes still discarding, no event had started, so there was no end-of-event road word to wait for, and every configuration write failed until a core reset.", "medium", "The block is drained at once, and the next enable repeats the alignment.", "control (disable before the start)"
+
+Budgets that were recomputed and found to hold:
+
+- Macro area 1.901 mm2, core 4.785 mm2 (2679 x 1786 um) and a middle channel of 833 um.
+- The bank update loop, the channel crossing and the port budgets fit in 13.333 ns.
+- The SRAM read window is about 4.35 ns rather than 5 ns, and the filter and read data register fit in it.
+- Clock insertion is expected at 3.0 to 3.2 ns against 3.5 ns.
+- The 6 mW added per SRAM to its own figure of about 2.9 mW makes the IR budget conservative.

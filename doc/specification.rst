@@ -1,0 +1,498 @@
+=======================
+Eland-PRF specification
+=======================
+
+Eland-PRF is the pattern road finder of the Level-1 track-trigger ASIC, which holds four copies, one per
+detector sector. It takes hits from the eight-layer tracker on four links, looks each hit up in an index of
+stored patterns, records which layers of each pattern have matched in the current event, and sends a road to
+the track fitter on the update at which a pattern first reaches its layer threshold. We build it in sky130
+(sky130_fd_sc_hd and the kit's SRAM macros) at 75 MHz at the ss 1.60 V 100 C corner, as one flat block with
+eight SRAMs and about 32,000 standard cells.
+
+Ports, bit positions, registers and the outcome of requests that meet are given in the Eland-PRF interface
+document. This document gives the design behind them and derives its sizes and budgets.
+
+Data flow
+=========
+
+Each hit link feeds a lane, and lane k carries layers 2k and 2k+1. A lane holds a link register, an 8-entry
+hit FIFO, a lookup sequencer, a 512x32 index SRAM (sky130_sram_2kbyte_1rw1r_32x512_8), a filter, a candidate
+buffer and a credit counter for each bank.
+
+- For each layer and coarse superstrip the index holds eight pattern entries in four words, at
+  {layer bit 0, superstrip, word}. A lane needs 2 x 64 x 4 = 512 words, which is one macro.
+- The sequencer reads the four words of a hit in order on port 1, one per cycle. An entry survives the
+  filter when it is valid and ``((fine ^ value) & care) == 0``, and becomes a candidate (pattern, layer,
+  slot) of the hit's event for bank ``pattern[BANK_BITS-1:0]``.
+- Each bank holds two event pages. With BANK_COUNT = 4 a page holds 512 / 4 = 128 patterns, so a bank needs
+  256 words (sky130_sram_1kbyte_1rw1r_32x256_8). A state word holds 8 matched-layer flags and a 3-bit slot
+  for each layer, 8 + 8 x 3 = 32 bits.
+- With BANK_COUNT = 2 a bank holds 256 patterns per page in a 512x32 macro and the update rate halves.
+  The parameter takes only 2 or 4 because the banks are interleaved by the low pattern ID bits.
+- The merge sends the banks' roads onto the 64-bit road link, event by event. APB3 loads the index SRAMs
+  (port 0) and the configuration, which lives in the clk domain.
+
+Pipeline and latency
+====================
+
+Latency runs from the clock edge that accepts a hit to the edge at which its road is first valid at
+``road_valid``, for a matching entry in the last of the four index words and no other traffic. The limit is
+14 cycles.
+
+===================================================================  ======  ===========
+stage                                                                cycles  ends at edge
+===================================================================  ======  ===========
+link register, then the FIFO, bypassed when empty                    1       1
+index read of word 0, address from the FIFO head                     1       2
+read data after the falling edge, filter, candidate register         1       3
+words 1 to 3 of the same hit                                         3       6
+channel crossing into the bank's lane queue                          1       7
+arbitration and state read (A)                                       1       8
+read data register (R)                                               1       9
+update, write and road queue (U)                                     1       10
+merge and output register                                            1       11
+===================================================================  ======  ===========
+
+An entry in word 0 gives its road at edge 8. The three spare cycles are kept for registers that placement
+may ask for on the long wires. The count holds when an empty candidate buffer passes the filter output
+straight into the per-bank output registers, which are the candidate register of the table. A separate
+register ahead of the buffer adds one cycle (12, two spare).
+
+We treat the table as a schedule under a latency constraint with one use per cycle of each index and state
+port, as in An Efficient and Versatile Scheduling Algorithm Based On SDC Formulation (Cong and Zhang),
+Sections 3.2.2 and 3.2.3.
+
+Events and pages
+================
+
+Every link sends its hits of one event and then one end-of-event word, in tag order. Events are known by
+their 8-bit tag and the page is tag bit 0. Tags compare modulo 256. With d = (tag - T) mod 256, d = 0 is the
+same event, 1 to 127 is ahead and 128 to 255 is behind. Each lane keeps T, the event whose end it marks next.
+
+- A hit with tag T is looked up.
+- A word whose tag is ahead of T makes the lane emit an implied end-of-event marker for T, count one
+  ``ahead`` error and advance T. This repeats until T equals the word's tag, and the word is then taken as
+  one of T. A lane therefore marks every event and skips none.
+- A word whose tag is behind T is dropped and counted as ``behind``.
+- An end-of-event word with tag T marks the end of T, and T becomes T + 1.
+- A malformed hit (layer[2:1] differs from k, or a reserved bit is set) is dropped and counted, and its tag
+  is not looked at.
+
+The sequencer looks one word ahead in the FIFO. When it issues word 3 of a hit and the next word is the
+end-of-event word of T, that word is taken with the hit. The marker is carried as a flag on the queue
+entries of word 3, with a marker-only entry for each bank that gets no candidate from that word, so it costs
+no lookup cycle. An end-of-event word that does not follow a hit (an empty event, or a FIFO that ran dry)
+takes one cycle and sends a marker-only entry to every bank. Each lane sends one marker per event to
+each bank, in order.
+
+A bank keeps two events open, the oldest one E on page E[0] and E + 1 on the other page. For each lane it
+tracks ``ahead`` (0, 1 or 2), the event of that lane's queue head relative to E. An entry of E + 2 waits at
+its queue head. Event E closes at a bank when all four lanes have passed its marker.
+
+Start after reset
+-----------------
+
+After a core reset CTRL is 0, so the lanes take no words until software sets ``CTRL.enable``.
+
+#. Each lane discards words up to and including its first end-of-event word, without counting them. Its
+   next tag is that word's tag + 1. The lane then holds, and its FIFO fills until ready drops.
+#. When all four lanes have found their word, the start tag S is the newest of the four next tags (they lie
+   within 128 of each other). All lanes take T = S, each bank takes page S[0] as its oldest page, and the
+   merge takes S as its event.
+#. After the start a lane drops words whose tag is behind S, without counting them, until its first word
+   that is not behind S. The normal rules apply from then on.
+
+For example, a core reset in mid-traffic leaves lane 0 inside event 17 and lane 1 inside event 18. Lane 0
+discards through the end of 17 and lane 1 through the end of 18, so S = 19 if no lane is further on. Lane 0
+then drops event 18 silently, and the events from 19 on see all four lanes.
+
+Enable and drain
+----------------
+
+Hits are taken only while ``CTRL.enable`` is set, and while the block is stopping.
+
+- Clearing enable while started latches the stop tag Z, the newest event of which any lane has accepted a
+  word at its link, or taken a word from its FIFO, since the start or the last enable. Words accepted up to
+  one cycle after the write count. If there is none, Z = T - 1 and nothing is left to finish.
+- Each lane goes on accepting until it has accepted the end-of-event word of Z or any word of a later event.
+  Its sequencer stops once it has marked the end of Z. A word of a later event is held in the FIFO until
+  enable is set again.
+- The block is drained when enable is 0 and either the lanes have not started (still discarding or
+  waiting), or all lanes have stopped and each candidate buffer, queue, bank pipeline, road queue and the
+  skid buffer is empty. The end-of-event road word of Z has then left ``road_data``.
+- The threshold, the dead mask and the index SRAMs can be written only while drained, and the ECO bit
+  changes only then. An index read uses the lookup port, so it is allowed only while drained too.
+- Clearing enable before the start stops the lanes at once and the block is drained. The next enable
+  repeats the discard and the start.
+- Setting enable after a drain lets the lanes go on from Z + 1 without a new alignment. Setting it before
+  the block is drained lets the block run on.
+
+Stopping at an event boundary is what makes a configuration change safe. A threshold changed from 6 to 4 in
+mid-event would lose a road on the event's remaining hits, and a change from 4 to 6 could fire one twice.
+Requiring that no event be open could never be met while the rest of an event waits at the links.
+
+Flow control
+============
+
+Flow control is registered at both ends of every long wire.
+
+=====================================  ==========  =====================================================
+store                                  depth       sizing
+=====================================  ==========  =====================================================
+hit FIFO, per lane                     8 words     2 for the registered ready, the word after a hit for
+                                                   the lookahead, words held while the lane waits
+candidate buffer, per lane             8 words     3 places for unbroken lookups, 5 more for drain stalls
+candidate queue, per lane and bank     8 entries   one hit's largest burst to one bank (4 x 2 entries)
+road queue, per bank and page          4 entries   2 updates in R and U, the one issued, one road waiting
+output skid buffer                     2 words     one word per cycle behind a registered ready
+=====================================  ==========  =====================================================
+
+- ``hit<k>_ready`` comes from a flop. It is high only while the FIFO has room for the word in the link
+  register and one more word in flight, because the source sees the flop one edge late.
+- The lookup issues a word only while the candidate buffer has room for the words already read and not
+  yet buffered, plus the word being issued, which is two places with the one-cycle read. A draining buffer
+  still holds the word that leaves, so three places keep lookups unbroken, and the other five cover five
+  cycles of drain stall, more than the credit round trip.
+- The buffer drains one word per cycle into per-bank output registers. The head word goes out only when,
+  for each bank it needs, the credit counter covers its entries (0 to 2 candidates, and at least one
+  marker-only entry per bank when the word carries the end-of-event flag). Two entries for one bank go on
+  write ports 0 and 1 of that queue in order, and the flag goes on the later one.
+- Each credit counter starts at 8, drops by the entries sent and rises by one for each ``credit_return``,
+  which a flop at the bank raises once per popped entry. An entry sent at edge t is in the queue at t + 1,
+  can be popped at t + 2, and its credit is back at t + 3. The counter falls when a word leaves, so the
+  credits cover all entries in flight plus the word being issued. Three words of two bank-0 entries each,
+  with 4 credits showing, send two words and hold the third.
+- A queue of 8 takes the largest burst of one hit to one bank, four words of two entries each. That is more
+  than the 3 places that one lane needs to keep an idle bank busy over the credit round trip.
+- ``road_ready`` enables only the two-entry skid buffer, whose flops drive ``road_valid`` and ``road_data``.
+
+The lane stall that gates the next index read is the second single-cycle loop after the bank update. It
+stays inside the lane, because the credit check sits on the drain side of the buffer.
+
+Bank update loop
+================
+
+A bank contains its four candidate queues (2 writes and 1 read per cycle each), a round-robin arbiter, the
+state SRAM, one page valid flop per pattern and page, the update pipeline and a road queue for each page.
+
+- **A**: arbitration, state read on port 1 at {page, local pattern}, valid flop read.
+- **R**: read data registered after the falling edge.
+- **U**: update, write on port 0 at the end of U, road into the page's road queue.
+
+The write lands two edges after the read, so the next two updates have read the word before that write. U
+takes its input from the two previous slots when {page, local pattern} matches, newest first. A read that
+meets a write of the same word in one cycle returns undefined data, and forwarding replaces it. The valid
+flops are forwarded the same way. Marker slots and bubbles forward nothing.
+
+The update in U is as follows:
+
+- ``old`` is the forwarded or read word. When its valid flop is 0 the old flags are taken as 0.
+- ``new_flags = old_flags | (1 << layer)``. The slot of the layer is the entry's slot when the layer's flag
+  was clear, and is kept otherwise.
+- ``count = popcount(new_flags | dead_mask)``.
+- The pattern fires when count is at least the threshold, unless the old word is valid and its count
+  was already at least the threshold. The road carries the new flags, slots and count.
+- The valid flop is set.
+
+A pattern that has not been updated in the event does not fire, even when the dead layers alone reach the
+threshold.
+
+Issue rule and page clear
+-------------------------
+
+- A marker-only entry at a queue head with ``ahead`` below 2 is retired in the cycle it is seen, without a
+  pipeline slot. At most one entry pops from each queue per cycle, and a served entry that carries the
+  end-of-event flag raises that lane's ``ahead``.
+- A candidate is eligible when its lane's ``ahead`` is below 2, its page is not being cleared, and its
+  page's road queue has a free place counting the roads that entries already in the pipeline could add.
+  The arbiter takes one eligible lane queue per cycle in round-robin order.
+- When all lanes have ``ahead`` of at least 1, the bank issues a closing marker for page E[0], which also
+  needs a free road-queue place for its token. E advances, and page E[0] is marked as clearing until the
+  marker leaves the write stage. There it clears the page's valid flops and puts the token into the page's
+  road queue behind the event's last road. Entries of that page wait while it is clearing.
+
+The road-queue rule keeps the oldest event able to finish. Suppose the threshold is 6 and lanes 0 to 2 have
+run ahead into E + 1 while lane 3 still has hits of E. Three lanes carry six layers, so E + 1 fires roads
+and its road queue fills, because the merge sends only roads of E. Stalling the pipeline on that queue
+would also hold lane 3's entries of E, E would never close, and the block would hang. With the rule the
+entries of E + 1 wait at their queue heads while the entries and the closing marker of E go on, and E's
+road queue drains because the merge serves E. A road queue may hold the roads and token of E followed by
+roads of E + 2, which share its page, and the merge takes them in that order.
+
+The clear at the write stage closes the race with the last writes of the old event. An entry of E + 2 can
+enter A no earlier than the cycle after the marker leaves U, so the two slots ahead of it hold no entry of its
+page and forward nothing into it.
+
+The loop runs from the read data register through the forwarding multiplexer, the flag and slot update, the
+8-input popcount and the threshold compare to port 0's data and address pins and the road queue, in one
+cycle. Port 0's data pins face the outer channel and its address pins a side channel, so the loop goes
+round the macro, about 0.9 to 1.2 mm of wire, and the budget of 13.333 ns less 0.4 ns of uncertainty
+counts that route. Back-to-back hits on a pattern must see each other's flags, and a road fires once, so
+the loop cannot be split.
+
+Merge
+=====
+
+The merge holds the current event Em, loaded with S at the start. It serves the banks' road-queue heads for
+page Em[0] in round-robin order and sends their roads in any order. When the head of each bank for that
+page is a token, it pops them all, sends the end-of-event road word of Em and advances Em. A road's tag is
+Em and its pattern is {local pattern, bank}.
+
+Throughput
+==========
+
+A lane reads one index word per cycle and a hit needs four, so a lane sustains one hit every four cycles
+and the four lanes together exactly one hit per cycle. There is no headroom, and a lane must never lose a
+lookup cycle while its FIFO holds a hit and the buffer has room.
+
+- The end-of-event word costs no lookup cycle when it follows a hit. Taking a cycle for it would give
+  4H / (4H + 1), 970 hits per kcycle at H = 8 hits per link and event, below the goal of 990.
+- At the bank the marker-only entries take no slot and the closing marker takes one slot per event. At
+  H = 8 with 2.5 survivors per hit spread over four banks, a bank has 32 cycles per event for about 20
+  updates and the closing marker.
+- At threshold 6 with no dead layers a road needs at least six updates, so 2.5 updates per cycle give at
+  most 0.42 roads per cycle, plus one end-of-event word per event, on a link that takes one per cycle.
+- The saturating run keeps all banks busy. The closing marker costs one slot per event, so it needs events
+  of at least 99 updates per bank to show 990 updates per kcycle.
+- With BANK_COUNT = 2 the workload's 2.5 survivors per hit need 1.25 updates per bank and cycle, more than a
+  bank can take, so the hit rate falls to about 800 per kcycle.
+
+The throughput figure is measured on a workload with the same number of hits on each link in each event.
+The unequal-links run reports its rate, which is lower for a reason the design cannot remove. A lane can run
+at most one event ahead, because entries of E + 2 wait until all lanes have closed E. Ignoring the few words
+of buffering, lane k finishes event n at cycle::
+
+    F_k(n) = max(F_k(n - 1), max_j F_j(n - 2)) + 4 h_k(n)
+
+where h_k(n) is its hit count in event n. With equal counts this gives one hit per cycle. With unequal
+counts the busiest lane over two consecutive events sets the pace. If lane 0 always carries twice the hits
+of each other lane, the rate is 5h / (4 x 2h) = 625 per kcycle, because no lane can exceed one hit per four
+cycles. The measured rate lies between the recurrence (the buffers add a little run-ahead) and the bound of
+total hits over four times the busiest lane's hits, and the run checks both.
+
+Clocks
+======
+
+``clk`` (13.333 ns) and ``pclk`` (40 ns) are asynchronous, and in the shift mode both run at 40 ns. The
+APB access crosses as a four-phase request and acknowledge, each level through a two-flop synchronizer, and
+the Eland-PRF interface gives its steps (section APB crossing). The held address, data and direction are
+stable while the request is high, and the held read data and error while the acknowledge is high, so they
+need no synchronizer. The only other crossing is the copy of the core reset in pclk.
+
+Only the request and acknowledge levels are reset. The held fields have no reset, so an access caught by
+either reset completes with its own values or not at all. Resetting them would let an APB reset that comes
+after the core has sampled the request turn a write into a write of zeros to CTRL.
+
+Resets
+======
+
+Each reset asserts asynchronously and is released through a two-flop synchronizer in its clock domain.
+``test_mode`` selects the raw port instead.
+
+- A core reset alone clears all core state and the configuration but not the SRAM contents, and holds
+  ``hit<k>_ready`` and ``road_valid`` low. The APB side sees it through a synchronized copy of ``rst_n`` in
+  pclk and answers every access, including one in flight, with ``apb_pslverr`` and no effect until it ends.
+  After the reset the core ignores a request until it has seen the request low.
+- An APB reset alone clears only the APB side. The core finishes any access it has started, and a write
+  takes effect.
+- Both together clear both sides. Either may be released first. If ``presetn`` rises first the APB side
+  answers with ``apb_pslverr`` until its copy of ``rst_n`` is released. If ``rst_n`` rises first the core
+  finds the request low.
+
+Minimum length
+--------------
+
+A reset must last until the side it does not reset has seen its effect on the handshake and answered. A
+level that changes at any phase passes a two-flop synchronizer within two periods of the sampling clock.
+
+=========  ===============  ===============================================================  =========
+reset      side that must   steps                                                            worst case
+           answer
+=========  ===============  ===============================================================  =========
+rst_n      APB, pclk        two stages to see the core reset, one edge to answer the access  3 x 40 ns
+                            in flight and drop the request                                   = 120 ns
+presetn    core, clk        two stages to see the request low, one cycle to finish an index  4 x 13.333
+                            read already started, one edge to drop the acknowledge           = 53.3 ns
+=========  ===============  ===============================================================  =========
+
+- For ``rst_n``, the core's request synchronizer is held at 0 and released two clk edges after ``rst_n``
+  rises. The request must be low by then, or the core would take the old request for a new one.
+- For ``presetn``, the APB side's acknowledge synchronizer is held at 0. The core's acknowledge must have
+  fallen before that synchronizer is released, or the first new request would complete at once against
+  the old acknowledge with stale read data.
+
+We take 120 ns (3 pclk periods) as the minimum for each reset, alone or together, so that one figure serves
+both. The core's flops need no minimum length, because they are cleared asynchronously.
+
+Test
+====
+
+- Full scan uses eight chains. Chains 0 to 6 hold the clk flops, balanced in length, and chain 7 holds the
+  pclk flops, so that no chain crosses between clocks.
+- The flow replaces the flops after floorplanning and stitches the chains by location after global
+  placement. ``scan_in`` is unused and ``scan_out`` is tied low in the RTL.
+- ``test_mode`` bypasses both reset synchronizers, so that the resets are controlled from their ports.
+- Clock gates are sky130_fd_sc_hd__sdlclkp with ``scan_en`` on the test enable (SCE), so gated flops shift.
+  FIFO, queue and skid-buffer entries, forwarding registers and configuration registers sit behind clock
+  gate wrappers.
+- In the shift mode both clocks run at 40 ns (25 MHz) and ``scan_en`` and ``test_mode`` are held at 1.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+Utilization is counted as the floorplan initialization counts it, cell area plus macro area over core area.
+
+==========================================  ============================================
+item                                        value
+==========================================  ============================================
+index SRAM                                  683.10 x 416.54 um = 0.2845 mm2, four
+state SRAM (BANK_COUNT = 4)                 479.78 x 397.50 um = 0.1907 mm2, four
+macros                                      1.901 mm2
+standard cells at synthesis (estimate)      0.30 mm2
+core at 46%                                 (1.901 + 0.30) / 0.46 = 4.785 mm2
+core at 3:2                                 2679.0 x 1786.0 um
+middle channel                              1786.0 - 2 x 60 - 2 x 416.54 = 832.9 um
+standard-cell rows (2.72 um)                306 in the middle channel, 22 in each outer channel
+==========================================  ============================================
+
+The first synthesis replaces the cell estimate. With a cell area A the core becomes (1.901 mm2 + A) / 0.46 at
+3:2, the extra width goes to the two gaps between index and bank macros, and the die area then becomes a
+limit.
+
+Macro rows and channels
+-----------------------
+
+Two macro rows lie along the north and south core edges, 60 um inside, with the middle channel between them.
+North macros are mirrored (MX) and south macros are not, so that each macro's read data (``dout1``) and
+``clk1`` face the middle channel. Port 0's data and mask pins then face the outer channel.
+
+==========  ======  ============  ======  ============  =======  ======  ======  ======  ======
+row         end     index         gap     index         gap      bank    gap     bank    end
+==========  ======  ============  ======  ============  =======  ======  ======  ======  ======
+north       20      lane 0        60      lane 1        193.3    bank 1  60      bank 0  20
+south       20      lane 3        60      lane 2        193.3    bank 2  60      bank 3  20
+width, um   20      683.10        60      683.10        193.3    479.78  60      479.78  20
+==========  ======  ============  ======  ============  =======  ======  ======  ======  ======
+
+The row is 2 x 683.10 + 2 x 479.78 + 20 + 60 + 60 + 20 = 2485.8 um of fixed width, which leaves 193.3 um for
+the gap between index and bank macros at 2679.0 um. Each macro side has pins, so each side needs a channel:
+
+- Both macros have ``addr0``, ``csb0`` and ``web0`` on the west side, ``addr1`` bits and ``csb1`` on the east
+  side and a few address bits on the other edges. ``clk0`` is on the west side of the index macro and on the
+  outer edge of the state macro.
+- A 20 um end channel carries at most the ten side-pin nets of an index macro on 43 met2 and 21 met4 tracks.
+  Its rows are wider than the 14 um below which a row beside a macro gets no tap cells.
+- The 60 um channels carry the side pins of both neighbours and, beside a bank, the update loop and the
+  arbitration path on their way round the macro to port 0 (the 0.9 to 1.2 mm of the loop timing).
+
+The middle channel holds the lane front ends at the west edge, each lane's lookup and filter under its index
+read port, the candidate queues in the centre, each bank's update logic at its macro and the merge at the
+east edge. The register block sits at the south of the channel, opposite the south row's gap between index
+and bank macros. Beside each bank's update logic we leave placement room for the ECO.
+
+Pins
+----
+
+======  =========================================  =====  ================================================
+side    ports                                      pins   place
+======  =========================================  =====  ================================================
+west    hit0 to hit3 in lane order, lane 0 north   136    middle channel span, 208 um per lane
+east    road_valid, road_data, road_ready          66     middle channel span
+south   APB (85), scan and test (18), clk, pclk,   107    the 193 um gap between lane 2's index macro and
+        rst_n, presetn                                    bank 2, spilling under lane 2's index macro
+======  =========================================  =====  ================================================
+
+At two met2 tracks (0.92 um) per pin the south pins take 98 um of the gap, which leaves the rest for the
+side-pin nets of the two macros beside it. A 60 um gap would have to carry 124 to 162 nets on about 144
+tracks.
+
+Power grid and IR drop
+----------------------
+
+The grid has met1 rails, met4 straps over the standard-cell area, and met5 straps at the chip grid's pitch
+over the whole block, which also feed the macros' met4 rings. Signals use met1 to met4 only. The block is one
+flat level, so its whole share of the chip's IR budget is taken from the met5 straps down. The 6 mW added per
+macro to its Liberty figure makes the budget conservative.
+
+=======================================  ==============================================================
+item                                     budget
+=======================================  ==============================================================
+static IR drop, each rail                3% of 1.80 V = 54 mV
+power of each SRAM                       2.9 mW from its Liberty plus 6 mW = 8.9 mW
+all eight SRAMs                          71.2 mW, 39.6 mA at 1.80 V
+standard cells                           from the activity of the workload run
+=======================================  ==============================================================
+
+Clock tree and port budgets
+---------------------------
+
+The clock enters at the south edge in the gap, about 1543 um from the west core edge, and runs on a met4
+trunk 893 um north to the middle channel and 203 um west to its centre. From there it runs out along the
+channel to the leaves and macro clock pins. The farthest sinks are the port-0 clock pins of the corner
+macros, about 1.95 mm from the centre. Insertion delay is the tightest clock budget, because it must match
+the other engines and the distributor.
+
+==========================================  ==================================================
+item                                        budget
+==========================================  ==================================================
+insertion delay at ss                       at most 3.5 ns, 3.0 to 3.2 ns expected
+skew over flops and SRAM clock pins         0.7 ns
+uncertainty                                 0.4 ns setup, 0.05 ns hold
+derate                                      5% OCV, 10% more on the typical-only SRAM views
+SRAM read window                            data about 0.5 ns after the falling edge, about
+                                            4.3 ns left to the filter or read data register
+==========================================  ==================================================
+
+The outside budgets of the ports leave the following inside, with 0.4 ns of uncertainty and the full
+insertion on the launch side of outputs. Inputs gain the capture clock's insertion.
+
+=========================  ===================================  ==========================================
+path                       inside                               so
+=========================  ===================================  ==========================================
+hit<k> data and valid in   13.333 - 5.3 - 0.4 = 7.63 ns         they land in the link register
+hit<k>_ready out           13.333 - 5.3 - 0.4 - 3.5 = 4.13 ns   ready leaves a flop at the west edge
+road_valid, road_data out  13.333 - 6.7 - 0.4 - 3.5 = 2.73 ns   the skid buffer sits at the east edge
+road_ready in              13.333 - 6.7 - 0.4 = 6.23 ns         it reaches only the skid buffer
+APB in                     40 - 16 - 0.4 = 23.6 ns
+APB out                    40 - 16 - 0.4 - 3.5 = 20.1 ns
+=========================  ===================================  ==========================================
+
+ECO
+===
+
+The base revision counts every dead layer toward the threshold. The ECO revision adds ``CTRL.dead_cap``
+(bit 1). With it set the count is the number of matched live layers plus one if any layer is dead::
+
+    count = popcount(new_flags & ~dead_mask) + (dead_mask != 0)
+
+The test of whether the pattern had already fired uses the same count of the old flags. At threshold 7 with
+two dead layers, the base revision needs five of the six live layers and the ECO revision needs all six.
+
+- The change sits inside the update loop, in front of the threshold compare. It awaits the physics group's
+  fake-rate review, so both revisions ship.
+- Macros, pins, the power grid and the clock tree stay frozen, and at most 300 cells may move. The new flop
+  joins the configuration registers' clock gate leaf and one of chains 0 to 6.
+- About 200 spare gates with tied inputs are spread beside each bank's update logic and by the register
+  block.
+- In the base revision the bit is reserved. It reads 0 and its write is ignored. In the ECO revision
+  ``dead_cap`` takes the written value only while drained and is kept otherwise, without an error, while
+  ``enable`` takes the written value in any state. A CTRL write that clears enable can therefore always
+  stop the block.
+
+Verification
+============
+
+The reference model is untimed SystemVerilog. For each event it gives the roads from the configuration,
+the index contents and the hits, with each lane's candidates in order, so that the bench can check a road's
+flags and slots against the rule in the Eland-PRF interface (section Roads). The bench compares road sets by
+event and checks event order.
+
+The runs are ``workload`` (``hits_per_kcycle``), ``saturate`` (``bank_updates_per_kcycle`` of the lowest
+bank), ``latency`` (``road_latency_cycles`` over all entry positions), ``unequal`` (the rate against the
+bounds above), ``backpressure``, ``resets`` (each reset alone in mid-traffic and at each phase of an APB
+access, then an access in the first cycle after), ``reset_random`` (both resets at 120 ns from a random
+start state, in each cycle of a crossing), ``control`` (disable, configuration change, re-enable),
+``errors`` and ``review`` (the directed cases of the design review).
