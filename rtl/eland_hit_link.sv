@@ -15,6 +15,7 @@ module eland_hit_link
   input  logic                         run,
   input  logic                         stop,
   input  logic [7:0]                   stop_tag,
+  input  logic [7:0]                   current_tag,
   input  logic [$clog2(HIT_FIFO_DEPTH):0] fifo_count,
   input  logic                         fifo_pop,
   output logic                         link_valid,
@@ -41,6 +42,8 @@ module eland_hit_link
   logic                   stored_closes;
   logic                   incoming_closes;
   logic                   closing;
+  logic [7:0]             current_stop_distance;
+  logic                   current_past_stop;
   logic [COUNT_BITS-1:0]  count_next;
   logic                   room_without_word;
   logic                   room_with_word;
@@ -113,7 +116,11 @@ module eland_hit_link
   assign stored_closes = link_any && (((stored_stop_distance != '0) && !stored_stop_distance[7]) || ((stored_stop_distance == '0) && newest_end));
   assign incoming_stop_distance = incoming.tag - stop_tag;
   assign incoming_closes = incoming_counts && (((incoming_stop_distance != '0) && !incoming_stop_distance[7]) || ((incoming_stop_distance == '0) && incoming.end_of_event));
-  assign closing = stop && (link_closed || stored_closes || incoming_closes);
+  // A lane whose lookup is already past the stop event needs no more words, which happens when its
+  // newest words were dropped behind the start tag.
+  assign current_stop_distance = current_tag - stop_tag;
+  assign current_past_stop = (current_stop_distance != '0) && !current_stop_distance[7];
+  assign closing = stop && (link_closed || stored_closes || incoming_closes || current_past_stop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

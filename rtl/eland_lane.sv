@@ -108,6 +108,7 @@ module eland_lane
     .run            (run),
     .stop           (stop),
     .stop_tag       (stop_tag),
+    .current_tag    (current_tag),
     .fifo_count     (fifo_count),
     .fifo_pop       (pop),
     .link_valid     (link_valid),
