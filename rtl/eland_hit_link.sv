@@ -38,9 +38,7 @@ module eland_hit_link
   logic                   newest_end;
   logic                   word_clock;
   logic [7:0]             stored_stop_distance;
-  logic [7:0]             incoming_stop_distance;
   logic                   stored_closes;
-  logic                   incoming_closes;
   logic                   closing;
   logic [7:0]             current_stop_distance;
   logic                   current_past_stop;
@@ -109,18 +107,16 @@ module eland_hit_link
   assign link_started = link_any;
 
   // LINK CLOSING AT THE STOP EVENT
-  // The link closes once it has taken the end-of-event word of the stop event
-  // or any word of a later event. The incoming word is checked as it is
-  // accepted, so ready falls right behind the closing word.
+  // The link closes once it has taken the end-of-event word of the stop event or any word of a later
+  // event. Only registered words are compared, to keep the tag compare off the input path, so one
+  // more word can be taken behind the closing word. A word of a later event waits in the FIFO.
   assign stored_stop_distance = link_tag - stop_tag;
   assign stored_closes = link_any && (((stored_stop_distance != '0) && !stored_stop_distance[7]) || ((stored_stop_distance == '0) && newest_end));
-  assign incoming_stop_distance = incoming.tag - stop_tag;
-  assign incoming_closes = incoming_counts && (((incoming_stop_distance != '0) && !incoming_stop_distance[7]) || ((incoming_stop_distance == '0) && incoming.end_of_event));
   // A lane whose lookup is already past the stop event needs no more words, which happens when its
   // newest words were dropped behind the start tag.
   assign current_stop_distance = current_tag - stop_tag;
   assign current_past_stop = (current_stop_distance != '0) && !current_stop_distance[7];
-  assign closing = stop && (link_closed || stored_closes || incoming_closes || current_past_stop);
+  assign closing = stop && (link_closed || stored_closes || current_past_stop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
