@@ -12,7 +12,8 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEWS := $(wildcard $(SRAM_DIR)/lef/sky130_sram_*kbyte_1rw1r_32x*.lef $(SRAM_DIR)/lib/sky130_sram_*kbyte_1rw1r_32x*.lib)
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 
-.PHONY: all views synth synth_two_banks outline floorplan place clean FORCE
+.PHONY: all views synth synth_two_banks outline floorplan place clean FORCE check_floorplan check_place_selftest ci tools_present \
+	check_floorplan_selftest check_equivalence
 .DELETE_ON_ERROR:
 
 all: place
@@ -84,7 +85,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 place: $(RESULTS)/3_3_place_gp.odb
 
 PLACE_INPUTS := flow/global_place_post.tcl flow/scan_chains.tcl flow/spare_cells.tcl flow/place_report.tcl \
-	flow/layout_image.tcl
+	flow/place_checks.tcl flow/layout_image.tcl
 
 $(STAMPS)/place.sha: FORCE $(RESULTS)/2_floorplan.odb
 	@$(call update_stamp,$(STAMPS)/floorplan.sha $(PLACE_INPUTS))
@@ -96,6 +97,10 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha
 	DB_IN=$@ SDC=constraints/func.sdc VIEWS=$(VIEWS) $(call layout_script,flow/place_report.tcl) \
 		> $(REPORTS)/3_3_place_gp.timing.rpt 2>&1 || { tail -20 $(REPORTS)/3_3_place_gp.timing.rpt; exit 1; }
 	grep -E "^(wns|tns|utilization)" $(REPORTS)/3_3_place_gp.timing.rpt
+	DB_IN=$@ SDC=constraints/func.sdc VIEWS=$(VIEWS) $(call layout_script,flow/place_checks.tcl) \
+		> $(REPORTS)/3_3_place_gp.checks.rpt 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$" $(REPORTS)/3_3_place_gp.checks.rpt; \
+		if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 	DEF_IN=$(RESULTS)/3_3_place_gp.def VIEWS=$(VIEWS) IMAGE=$(BUILD)/eland_prf_placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/layout_image.tcl > $(FLOW)/logs/layout_image.log 2>&1
 
@@ -104,3 +109,87 @@ clean:
 	rm -rf $(VIEWS) $(SYNTH) $(TWO_BANKS) $(FLOW) $(STAMPS) $(BUILD)/eland_prf_placed.png
 
 FORCE:
+
+# CHECKS
+include tools/equivalence.mk
+
+CHECKS := $(BUILD)/checks
+PLACED_DEF := $(RESULTS)/3_3_place_gp.def
+PLACED_NETLIST := $(RESULTS)/3_3_place_gp.v
+
+# The flow's settings as its own make reads them, written as NAME="value".
+FLOORPLAN_SETTINGS := TECH_LEF SC_LEF ADDITIONAL_LEFS SYNTH_NETLIST_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
+flow_settings = $(shell $(FLOW_MAKE) $(addprefix print-,$(1)) | sed -n 's/^\([A-Z_]*\): *\(.*\)$$/\1="\2"/p')
+
+# $(call check_layout,DEF,log,settings that override the flow's)
+check_layout = $(call flow_settings,$(FLOORPLAN_SETTINGS)) $(3) DEF_IN=$(1) \
+	$(call layout_script,flow/check_floorplan.tcl) > $(2) 2>&1
+
+check_floorplan: $(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(CHECKS)
+	@$(call check_layout,$(PLACED_DEF),$(CHECKS)/floorplan.log); status=$$?; \
+	grep -E "^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$" $(CHECKS)/floorplan.log || tail -20 $(CHECKS)/floorplan.log; \
+	[ $$status -eq 0 ] && grep -q "^[0-9]* passed, 0 failed$$" $(CHECKS)/floorplan.log
+
+# A damaged copy of the placed design, with met5 given to signals, must show every failure that
+# tests/cases/floorplan_damage.txt lists.
+check_floorplan_selftest: $(RESULTS)/3_3_place_gp.odb
+	rm -rf $(CHECKS)/damaged && mkdir -p $(CHECKS)/damaged
+	@$(call flow_settings,TECH_LEF SC_LEF ADDITIONAL_LEFS) DEF_IN=$(PLACED_DEF) DEF_OUT=$(CHECKS)/damaged/placed.def \
+		$(call layout_script,flow/damage_floorplan.tcl) > $(CHECKS)/damaged/damage.log 2>&1 \
+		|| { tail -20 $(CHECKS)/damaged/damage.log; exit 1; }
+	@$(call check_layout,$(CHECKS)/damaged/placed.def,$(CHECKS)/damaged/check.log,MAX_ROUTING_LAYER=met5); \
+	status=$$?; grep "^FAIL " $(CHECKS)/damaged/check.log; found=0; missed=0; \
+	while read -r expected; do \
+		if grep -q "^$$expected:" $(CHECKS)/damaged/check.log; then found=$$((found + 1)); \
+		else echo "not reported: $$expected"; missed=$$((missed + 1)); fi; \
+	done < tests/cases/floorplan_damage.txt; \
+	if [ $$status -eq 0 ]; then echo "the check passed the damaged design"; missed=$$((missed + 1)); fi; \
+	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
+
+$(PLACED_NETLIST): $(RESULTS)/3_3_place_gp.odb flow/write_verilog.tcl
+	DB_IN=$< VERILOG_OUT=$@ $(call layout_script,flow/write_verilog.tcl) > $(FLOW)/logs/3_3_place_gp.verilog.log 2>&1 \
+		|| { tail -20 $(FLOW)/logs/3_3_place_gp.verilog.log; exit 1; }
+
+check_equivalence: $(PLACED_NETLIST)
+	$(call prove_equivalence,$(RTL),$(PLACED_NETLIST),$(CHECKS)/equivalence,$(VIEWS))
+
+# The gates after placement must fail on a damaged copy: a wrong port name in the constraints,
+# a macro moved onto another and a cell's supply pins cut.
+check_place_selftest: $(RESULTS)/3_3_place_gp.odb
+	rm -rf $(CHECKS)/damaged_place && mkdir -p $(CHECKS)/damaged_place
+	sed 's/get_ports clk]/get_ports clk_missing]/' constraints/func.sdc > $(CHECKS)/damaged_place/func.sdc
+	DB_IN=$< DB_OUT=$(CHECKS)/damaged_place/placed.odb $(call layout_script,flow/damage_placement.tcl) \
+		> $(CHECKS)/damaged_place/damage.log 2>&1 || { tail -20 $(CHECKS)/damaged_place/damage.log; exit 1; }
+	@DB_IN=$(CHECKS)/damaged_place/placed.odb SDC=$(CHECKS)/damaged_place/func.sdc VIEWS=$(VIEWS) \
+		$(call layout_script,flow/place_checks.tcl) > $(CHECKS)/damaged_place/check.log 2>&1; status=$$?; \
+	found=0; missed=0; \
+	for expected in constraints macros "supply pins"; do \
+		if grep -q "^FAIL $$expected:" $(CHECKS)/damaged_place/check.log; then found=$$((found + 1)); \
+		else echo "not reported: $$expected"; missed=$$((missed + 1)); fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "the gates passed the damaged design"; missed=$$((missed + 1)); fi; \
+	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
+
+# CONTINUOUS INTEGRATION
+# The function checks of sign-off run beside the flow; every gate after that reads the placed design.
+CI := $(BUILD)/ci
+CI_SIGNOFF := lock,design,bench,mutants
+PLACED_DEF_EARLY := $(RESULTS)/3_3_place_gp.def
+
+ci:
+	@rm -rf $(CI) && mkdir -p $(CI); passed=0; failed=0; \
+	report() { if [ $$2 -eq 0 ]; then echo "PASS $$1"; passed=$$((passed + 1)); \
+		else tail -40 $(CI)/$$1.log; echo "FAIL $$1"; failed=$$((failed + 1)); fi; }; \
+	$(MAKE) --no-print-directory tools_present > $(CI)/tools.log 2>&1; report tools $$?; \
+	signoff run signoff/eland_prf.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci -j 6 > $(CI)/signoff_function.log 2>&1 & \
+	function_job=$$!; \
+	$(MAKE) --no-print-directory place > $(CI)/place.log 2>&1; report place $$?; \
+	for target in check_floorplan check_floorplan_selftest check_place_selftest check_equivalence; do \
+		$(MAKE) --no-print-directory $$target > $(CI)/$$target.log 2>&1; report $$target $$?; done; \
+	signoff run signoff/eland_prf.toml --early $(PLACED_DEF_EARLY) --out $(BUILD)/signoff/early -j 8 \
+		> $(CI)/signoff_early.log 2>&1; report signoff_early $$?; \
+	wait $$function_job; report signoff_function $$?; \
+	grep -hE "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(CI)/signoff_function.log $(CI)/signoff_early.log; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -84,20 +84,19 @@ proc macro_plan {} {
   set plan {}
   dict for {row keys} $rows {
     lassign $keys west_index east_index west_bank east_bank
-    set x($west_index) [expr {$core_x0 + $::floorplan(end_channel)}]
-    set x($east_index) [expr {$x($west_index) + [lindex [macro_size [dict get $macros $west_index]] 0] + $::floorplan(like_gap)}]
+    # Each macro is snapped to the site grid before the next is placed from it, so no gap falls short.
+    set site $::floorplan(site_width)
+    set x($west_index) [snap_up [expr {$core_x0 + $::floorplan(end_channel)}] $site]
+    lassign [macro_size [dict get $macros $west_index]] index_width
+    set x($east_index) [snap_up [expr {$x($west_index) + $index_width + $::floorplan(like_gap)}] $site]
     lassign [macro_size [dict get $macros $east_bank]] bank_width
-    set x($east_bank) [expr {$core_x1 - $::floorplan(end_channel) - $bank_width}]
+    set x($east_bank) [snap_down [expr {$core_x1 - $::floorplan(end_channel) - $bank_width}] $site]
     lassign [macro_size [dict get $macros $west_bank]] bank_width
-    set x($west_bank) [expr {$x($east_bank) - $::floorplan(like_gap) - $bank_width}]
+    set x($west_bank) [snap_down [expr {$x($east_bank) - $::floorplan(like_gap) - $bank_width}] $site]
     foreach key $keys {
       set inst [dict get $macros $key]
       lassign [macro_size $inst] width height
-      if {$key in [list $west_index $east_index]} {
-        set left [snap_up $x($key) $::floorplan(site_width)]
-      } else {
-        set left [snap_down $x($key) $::floorplan(site_width)]
-      }
+      set left $x($key)
       if {$row eq "north"} {
         set top [top_edge_below [expr {$core_y1 - $::floorplan(outer_channel)}]]
         set orient MX
