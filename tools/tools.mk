@@ -17,3 +17,8 @@ synthesize = SYNTH_RTL="$(1)" SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_VIEWS=$(4) SYN
 # The flow runs its steps in the layout tool, and $(call layout_script,SCRIPT) runs a script of ours.
 OPENROAD_EXE := $(PNR_EXE)
 layout_script = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(1)
+
+# Every tool of the project must be installed.
+tools_present:
+	@for exe in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
+		[ -x $$exe ] || { echo "missing $$exe"; exit 1; }; $$exe --version | head -1; done
