@@ -52,11 +52,13 @@
     "top": "eland_tb",
     "files": [
       "model/eland_model.sv",
+      "tb/eland_bench_if.sv",
+      "tb/eland_bench_pkg.sv",
       "tb/eland_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=saturate",
@@ -68,7 +70,8 @@
       "+test=control",
       "+test=errors",
       "+test=review"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/eland_model.sv",

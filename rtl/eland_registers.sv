@@ -265,7 +265,7 @@ module eland_registers
       read_value = {31'd0, enable};
     end
     if (select_status) begin
-      read_value = {16'd0, event_tag, lane_stopped, 1'b0, stopping, started, drained};
+      read_value = {16'd0, event_tag, lane_stopped, 1'b0, stopping && !drained, started, drained};
     end
     if (select_threshold) begin
       read_value = {28'd0, threshold};
