@@ -208,6 +208,7 @@ APB crossing
 #. The core drops the acknowledge when it sees the request low. A new request waits until the APB side sees
    the acknowledge low.
 
+``apb_prdata`` and ``apb_pslverr`` keep their values between transfers and are 0 while ``presetn`` is low.
 ``apb_pready`` is low while an access waits. The number of wait states depends on the phase of the two clocks
 and is not fixed. APB accesses are done one at a time and in order, so a read after a write to the same
 address returns the written value.
@@ -228,8 +229,8 @@ road_valid          low                                          unaffected
 APB                 every access, and one in flight, ends with   ``apb_pready`` low, the core finishes an
                     ``apb_pslverr``                              access it has started
 released            core on the second clk edge after ``rst_n``  APB side on the second pclk edge after
-                    rises, APB side's copy on the second pclk    ``presetn`` rises
-                    edge
+                    rises, APB side's copy on the third pclk     ``presetn`` rises
+                    edge (two stages and one retiming flop)
 ==================  ===========================================  ===========================================
 
 - After a core reset CTRL is 0, so ``hit<k>_ready`` stays low until ``enable`` is written 1. A hit offered in
@@ -262,8 +263,8 @@ Where requests meet
    * - CTRL write while not drained
      - ``enable`` takes the written value. In the ECO revision ``dead_cap`` is kept. No error.
    * - enable cleared in mid-event
-     - The block latches Z, the newest event of which any lane has taken a word since the start or the last
-       enable. Each lane takes words up to the end-of-event word of Z, or one word of a later event, and
+     - The block latches Z, the newest event of which any lane has taken a word since the start, words
+       still held in a FIFO included. Each lane takes words up to the end-of-event word of Z, or one word of a later event, and
        then holds ``hit<k>_ready`` low. Every event up to Z is completed and closed by its end-of-event road
        word, and then the block is drained. A held word of a later event is processed after the next
        enable.
@@ -295,6 +296,8 @@ Where requests meet
    * - word with a tag behind the lane's event
      - Dropped and counted as behind. Words behind the start tag just after the start are dropped without
        counting.
+   * - lane that has found its first end-of-event word and waits for the others
+     - It goes on taking words until its FIFO of 8 words is full, and processes them after the start.
    * - full road queue of the next event
      - The oldest event still finishes. Entries of the next event wait at their queue heads.
    * - LANE_ERRORS clear against a new error

@@ -317,9 +317,10 @@ presetn    core, clk        two stages to see the request low, one cycle to fini
 
 - For ``rst_n``, the core's request synchronizer is held at 0 and released two clk edges after ``rst_n``
   rises. The request must be low by then, or the core would take the old request for a new one.
-- For ``presetn``, the APB side's acknowledge synchronizer is held at 0. The core's acknowledge must have
-  fallen before that synchronizer is released, or the first new request would complete at once against
-  the old acknowledge with stale read data.
+- For ``presetn``, the APB side's request falls at once. Its acknowledge synchronizer is cleared by the
+  core reset only, so it goes on showing the core's acknowledge, and the APB side raises no new request
+  until that acknowledge has fallen. Otherwise the first new request would complete at once against the
+  old acknowledge with stale read data.
 
 We take 120 ns (3 pclk periods) as the minimum for each reset, alone or together, so that one figure serves
 both. The core's flops need no minimum length, because they are cleared asynchronously.
