@@ -12,8 +12,13 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEWS := $(wildcard $(SRAM_DIR)/lef/sky130_sram_*kbyte_1rw1r_32x*.lef $(SRAM_DIR)/lib/sky130_sram_*kbyte_1rw1r_32x*.lib)
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 
-.PHONY: all views synth synth_two_banks outline floorplan place clean FORCE check_floorplan check_place_selftest ci tools_present \
-	check_floorplan_selftest check_equivalence
+# The flow's folders follow BUILD, so that a build can stand outside the checkout.
+export WORK_HOME := $(abspath $(FLOW))
+export SYNTH_NETLIST_FILES := $(abspath $(SYNTH))/eland_prf.v
+export VIEWS_DIR := $(abspath $(VIEWS))
+
+.PHONY: all views synth synth_two_banks outline floorplan place cts grt route gds layout clean FORCE check_floorplan check_place_selftest ci tools_present \
+	check_floorplan_selftest check_equivalence check_clock check_clock_selftest
 .DELETE_ON_ERROR:
 
 all: place
@@ -104,9 +109,115 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha
 	DEF_IN=$(RESULTS)/3_3_place_gp.def VIEWS=$(VIEWS) IMAGE=$(BUILD)/eland_prf_placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/layout_image.tcl > $(FLOW)/logs/layout_image.log 2>&1
 
+# CLOCK TREE
+# Detailed placement, the tree from flow/clock_trunk.tcl and the repair after it.
+LOGS := $(FLOW)/logs/sky130hd/eland_prf/base
+CTS_INPUTS := flow/resize_pre.tcl flow/test_controls.tcl flow/detail_place_pre.tcl flow/tie_padding.tcl \
+	flow/clock_trunk.tcl flow/sram_clocks.tcl flow/post_cts.tcl flow/stage_report.tcl flow/check_clock.tcl
+
+# $(call stage_report,stage,its constraints,parasitics): slack at both corners, cells and utilization
+stage_report = DB_IN=$(RESULTS)/$(1).odb SDC=$(RESULTS)/$(2) VIEWS=$(VIEWS) PARASITICS=$(3) \
+	$(call layout_script,flow/stage_report.tcl) > $(REPORTS)/$(1).stage.rpt 2>&1 \
+	|| { tail -20 $(REPORTS)/$(1).stage.rpt; exit 1; }; \
+	grep -E "^(setup|hold|cells|utilization) " $(REPORTS)/$(1).stage.rpt
+
+# $(call clock_report,stage,its constraints,parasitics,log): insertion delay, skew and slew of clk
+clock_report = DB_IN=$(RESULTS)/$(1).odb SDC=$(RESULTS)/$(2) VIEWS=$(VIEWS) PARASITICS=$(3) \
+	$(call layout_script,flow/check_clock.tcl) > $(4) 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$" $(4) || tail -20 $(4)
+
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts.sha: FORCE $(RESULTS)/3_3_place_gp.odb
+	@$(call update_stamp,$(STAMPS)/place.sha $(CTS_INPUTS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	$(call write_defs,3_4_place_resized 3_5_place_dp 4_1_cts)
+	@$(call stage_report,4_cts,4_cts.sdc,placement)
+	@$(call clock_report,4_cts,4_cts.sdc,placement,$(REPORTS)/4_cts.clock.rpt)
+
+# ROUTING
+# Global routing is judged before detailed routing: overflow, slack and antennas from its log.
+grt: $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt.sha: FORCE $(RESULTS)/4_cts.odb
+	@$(call update_stamp,$(STAMPS)/cts.sha flow/global_route_pre.tcl flow/global_route_post.tcl)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(FLOW_MAKE) do-5_1_grt
+	$(call write_defs,5_1_grt)
+	@grep -E "GRT-9010|GRT-9011|GRT-0015|ANT-000[12]" $(LOGS)/5_1_grt.log | tail -6
+	@sed -n '/global_route_post.tcl/,$$p' $(LOGS)/5_1_grt.log | grep -E "^(setup|hold|cells|utilization) "
+
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/route.sha: FORCE $(RESULTS)/5_1_grt.odb
+	@$(call update_stamp,$(STAMPS)/grt.sha)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_defs,5_2_route 5_3_fillcell)
+	@grep -E "DRT-0199|ANT-000[12]" $(LOGS)/5_2_route.log | tail -3
+	@$(call stage_report,5_route,5_route.sdc,extracted)
+
+# FINAL LAYOUT
+# The final database, DEF, netlist and parasitics, then the GDS with the SRAMs merged in and the
+# block's pin shapes drawn. The copies named final.* are the ones that sign-off reads.
+FINAL_DEF := $(FLOW)/results/final.def
+FINAL_GDS := $(FLOW)/results/final.gds
+
+gds: $(FINAL_GDS)
+
+$(STAMPS)/gds.sha: FORCE $(RESULTS)/5_route.odb
+	@$(call update_stamp,$(STAMPS)/route.sha flow/gds_pins.py)
+
+$(FINAL_GDS): $(STAMPS)/gds.sha
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW_MAKE) do-gds
+	klayout -zz -rd in_gds=$(RESULTS)/6_1_merged.gds -rd out_gds=$(RESULTS)/6_final.gds -r flow/gds_pins.py \
+		> $(FLOW)/logs/gds_pins.log 2>&1 || { tail -20 $(FLOW)/logs/gds_pins.log; exit 1; }
+	tail -1 $(FLOW)/logs/gds_pins.log
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $@
+	@$(call stage_report,6_final,6_final.sdc,extracted)
+	DEF_IN=$(FINAL_DEF) VIEWS=$(VIEWS) IMAGE=$(BUILD)/eland_prf_layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/layout_image.tcl > $(FLOW)/logs/layout_image_final.log 2>&1
+
+layout: gds check_clock
+
+# CLOCK CHECK
+# Insertion delay, skew and slew of the routed tree, on extracted wires.
+check_clock: $(FINAL_GDS)
+	mkdir -p $(CHECKS)
+	@$(call clock_report,6_final,6_final.sdc,extracted,$(CHECKS)/clock.log); \
+	[ $$status -eq 0 ] && grep -q "^[0-9]* passed, 0 failed$$" $(CHECKS)/clock.log
+
+# The check must fail on a copy of the tree with one flop's clock pin moved ahead of the trunk, at
+# every corner, and on the tree as built against a tightened insertion limit.
+check_clock_selftest: $(RESULTS)/4_cts.odb
+	rm -rf $(CHECKS)/damaged_clock && mkdir -p $(CHECKS)/damaged_clock
+	DB_IN=$< DB_OUT=$(CHECKS)/damaged_clock/cts.odb $(call layout_script,flow/damage_clock.tcl) \
+		> $(CHECKS)/damaged_clock/damage.log 2>&1 || { tail -20 $(CHECKS)/damaged_clock/damage.log; exit 1; }
+	@found=0; missed=0; \
+	DB_IN=$(CHECKS)/damaged_clock/cts.odb SDC=$(RESULTS)/4_cts.sdc VIEWS=$(VIEWS) \
+		$(call layout_script,flow/check_clock.tcl) > $(CHECKS)/damaged_clock/check.log 2>&1; status=$$?; \
+	grep "^FAIL " $(CHECKS)/damaged_clock/check.log; \
+	for expected in "skew ss" "skew tt" "skew ff"; do \
+		if grep -q "^FAIL $$expected:" $(CHECKS)/damaged_clock/check.log; then found=$$((found + 1)); \
+		else echo "not reported: $$expected"; missed=$$((missed + 1)); fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "the check passed the damaged tree"; missed=$$((missed + 1)); fi; \
+	INSERTION_LIMIT=1.0 DB_IN=$< SDC=$(RESULTS)/4_cts.sdc VIEWS=$(VIEWS) \
+		$(call layout_script,flow/check_clock.tcl) > $(CHECKS)/damaged_clock/tightened.log 2>&1; status=$$?; \
+	grep "^FAIL " $(CHECKS)/damaged_clock/tightened.log; \
+	if grep -q "^FAIL insertion delay ss:" $(CHECKS)/damaged_clock/tightened.log && [ $$status -ne 0 ]; then \
+		found=$$((found + 1)); else echo "not reported: insertion delay ss at 1.0 ns"; missed=$$((missed + 1)); fi; \
+	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
+
 # CLEAN
 clean:
-	rm -rf $(VIEWS) $(SYNTH) $(TWO_BANKS) $(FLOW) $(STAMPS) $(BUILD)/eland_prf_placed.png
+	rm -rf $(VIEWS) $(SYNTH) $(TWO_BANKS) $(FLOW) $(STAMPS) $(BUILD)/eland_prf_placed.png $(BUILD)/eland_prf_layout.png
 
 FORCE:
 
@@ -175,7 +286,7 @@ check_place_selftest: $(RESULTS)/3_3_place_gp.odb
 # CONTINUOUS INTEGRATION
 # The function checks of sign-off run beside the flow; every gate after that reads the placed design.
 CI := $(BUILD)/ci
-CI_SIGNOFF := lock,design,bench,mutants
+CI_SIGNOFF := lock,design,bench,mutants,coverage
 PLACED_DEF_EARLY := $(RESULTS)/3_3_place_gp.def
 
 ci:

@@ -23,6 +23,7 @@ CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
@@ -56,3 +57,24 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/resize_pre.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_pre.tcl
+
+# CLOCK TREE
+# flow/clock_trunk.tcl puts the buffer at the clock pin. The tree builder balances the rest,
+# clock gates and SRAM clock pins included, within a skew that leaves room for routing. Timing is
+# repaired after the tree by flow/post_cts.tcl, against the constraints read again.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export FLOW_CONSTRAINTS = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.15
+
+# ROUTING
+# Layer adjustments are made in flow/global_route_pre.tcl and antennas are repaired with a margin
+# in flow/global_route_post.tcl, in place of the flow's own repair there. The repair after detailed
+# routing stays on, because the detailed routes broke the rule again on about 400 nets.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_post.tcl
+export SKIP_ANTENNA_REPAIR = 1

@@ -1,0 +1,19 @@
+source [file dirname [info script]]/tie_padding.tcl
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets now count from the mean clock arrival, which the constraints find once the
+# tree is marked as built.
+set ::clock_tree_built 1
+source $::env(FLOW_CONSTRAINTS)
+source [file dirname [info script]]/test_controls.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file dirname [info script]]/sram_clocks.tcl
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

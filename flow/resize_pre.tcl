@@ -1,0 +1,1 @@
+source [file dirname [info script]]/test_controls.tcl

@@ -1,0 +1,3 @@
+# A tie cell abutting some cells (o21ai_0, and3_1) breaks npc.2, so every legalization keeps one
+# site free on each side of it.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
