@@ -54,9 +54,9 @@ merge and output register                                            1       11
 ===================================================================  ======  ===========
 
 An entry in word 0 gives its road at edge 8. The three spare cycles are kept for registers that placement
-may ask for on the long wires. The count holds when an empty candidate buffer passes the filter output
-straight into the per-bank output registers, which are the candidate register of the table. A separate
-register ahead of the buffer adds one cycle (12, two spare).
+may ask for on the long wires. An empty candidate buffer passes the filter output straight into the
+per-bank output registers, so the buffer adds no cycle. The testbench's latency run measures 11 cycles over
+every entry position.
 
 We treat the table as a schedule under a latency constraint with one use per cycle of each index and state
 port, as in An Efficient and Versatile Scheduling Algorithm Based On SDC Formulation (Cong and Zhang),
@@ -430,11 +430,13 @@ standard cells                           from the activity of the workload run
 Clock tree and port budgets
 ---------------------------
 
-The clock enters at the south edge in the gap, about 1543 um from the west core edge, and runs on a met4
-trunk 893 um north to the middle channel and 203 um west to its centre. From there it runs out along the
-channel to the leaves and macro clock pins. The farthest sinks are the port-0 clock pins of the corner
-macros, about 1.95 mm from the centre. Insertion delay is the tightest clock budget, because it must match
-the other engines and the distributor.
+The clock enters at the south edge in the gap between the south row's index and bank macros, about
+1495 um from the west die edge. A clkbuf_16 at the pin drives a met4 trunk of about 480 um north through
+the gap to the south edge of the middle channel, where the tree's root stands. The tree below it spreads
+along the channel to the flops, the clock gates and the sixteen SRAM clock pins, and balances them with
+one another. The SRAM clock pins come out ahead of the flops, so each one that leads the flops' mean
+arrival by more than 0.1 ns gets a delay cell after the tree is built. Insertion delay is the tightest
+clock budget, because it must match the other engines and the distributor.
 
 ==========================================  ==================================================
 item                                        budget
