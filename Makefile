@@ -18,7 +18,7 @@ export SYNTH_NETLIST_FILES := $(abspath $(SYNTH))/eland_prf.v
 export VIEWS_DIR := $(abspath $(VIEWS))
 
 .PHONY: all views synth synth_two_banks outline floorplan place cts grt route gds layout clean FORCE check_floorplan check_place_selftest ci tools_present \
-	check_floorplan_selftest check_equivalence check_clock check_clock_selftest
+	check_floorplan_selftest check_equivalence check_clock check_clock_selftest signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -297,10 +297,129 @@ ci:
 	signoff run signoff/eland_prf.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci -j 6 > $(CI)/signoff_function.log 2>&1 & \
 	function_job=$$!; \
 	$(MAKE) --no-print-directory place > $(CI)/place.log 2>&1; report place $$?; \
-	for target in check_floorplan check_floorplan_selftest check_place_selftest check_equivalence; do \
+	for target in check_floorplan check_floorplan_selftest check_place_selftest check_equivalence \
+		check_scan_shift check_scan_shift_selftest check_four_state check_four_state_selftest; do \
 		$(MAKE) --no-print-directory $$target > $(CI)/$$target.log 2>&1; report $$target $$?; done; \
 	signoff run signoff/eland_prf.toml --early $(PLACED_DEF_EARLY) --out $(BUILD)/signoff/early -j 8 \
 		> $(CI)/signoff_early.log 2>&1; report signoff_early $$?; \
 	wait $$function_job; report signoff_function $$?; \
 	grep -hE "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(CI)/signoff_function.log $(CI)/signoff_early.log; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# SIMULATION CHECKS
+include tools/simulation.mk
+
+.PHONY: check_scan_shift check_scan_shift_selftest check_four_state check_four_state_selftest
+
+NETLIST ?= $(PLACED_NETLIST)
+
+# A shell function for the checks below, which counts into passed and failed.
+verdict_function = verdict() { if [ $$1 -eq 0 ]; then echo "PASS $$2"; passed=$$((passed + 1)); \
+	else echo "FAIL $$2"; failed=$$((failed + 1)); fi; }
+
+# $(call bench_result,label,work folder): the bench's PASS, FAIL and note lines, named by the label,
+# and one line on the run, which fails on a time-out, a bench that ended without its count, or an
+# exit status that its lines do not explain
+bench_result = log=$(2)/simulation.log; [ -f $$log ] || : > $$log; \
+	sed -n 's/^\(PASS\|FAIL\|note:\) /\1 $(if $(1),$(1) )/p' $$log; \
+	bench_passed=$$(grep -c "^PASS " $$log); bench_failed=$$(grep -c "^FAIL " $$log); \
+	passed=$$((passed + bench_passed)); failed=$$((failed + bench_failed)); \
+	if [ $$status -eq 124 ]; then verdict 1 "$(if $(1),$(1) )simulation: timed out after $(SIM_TIMEOUT_S) s"; \
+	elif ! grep -qx "$$bench_passed passed, $$bench_failed failed" $$log || [ $$bench_passed -eq 0 ]; then \
+		verdict 1 "$(if $(1),$(1) )simulation: no result, exit status $$status, see $$log"; \
+	elif [ $$status -ne 0 ] && [ $$bench_failed -eq 0 ]; then \
+		verdict 1 "$(if $(1),$(1) )simulation: exit status $$status, see $$log"; \
+	else verdict 0 "$(if $(1),$(1) )simulation: done in $$(($$(date +%s) - start)) s"; fi
+
+# SCAN SHIFT
+# Every chain must give back a pseudo-random pattern after exactly as many shifts as the flow
+# reported flops when it stitched the chains, and every scan flop of the netlist must be in them.
+SCAN_STITCH_LOG := $(FLOW)/logs/sky130hd/eland_prf/base/3_3_place_gp.log
+SCAN_CUT_CHAIN := 3
+
+# $(call scan_shift,netlist,work folder)
+scan_shift = rm -rf $(2) && mkdir -p $(2); passed=0; failed=0; $(verdict_function); \
+	lengths=$$(sed -n 's/^scan: chain \([0-7]\) holds \([0-9]*\) flops$$/+chain_length\1=\2/p' \
+		$(SCAN_STITCH_LOG) 2>/dev/null | sort -u); \
+	chains=0; total=0; for length in $$lengths; do chains=$$((chains + 1)); total=$$((total + $${length\#*=})); done; \
+	[ $$chains -eq 8 ]; verdict $$? "reported chains: $$chains of 8 in $(SCAN_STITCH_LOG)"; \
+	if [ -f $(1) ]; then \
+		flops=$$(grep -cE '^ *sky130_fd_sc_hd__sdf[a-z]+_[0-9]+ ' $(1)); \
+		[ $$flops -eq $$total ]; verdict $$? "scan flops: $$flops in the netlist, $$total in the reported chains"; \
+		start=$$(date +%s); $(call simulate,$(1) tb/scan_shift_tb.sv,scan_shift_tb,$(2),$$lengths); status=$$?; \
+		$(call bench_result,,$(2)); \
+	else verdict 1 "netlist: $(1) not found"; fi; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+check_scan_shift: $(filter $(PLACED_NETLIST),$(NETLIST))
+	@$(call scan_shift,$(NETLIST),$(CHECKS)/scan_shift)
+
+# The check must fail on a copy of the netlist with one chain cut in the middle, on that chain alone.
+check_scan_shift_selftest: $(PLACED_NETLIST)
+	rm -rf $(CHECKS)/scan_cut && mkdir -p $(CHECKS)/scan_cut
+	tclsh tb/cut_scan_chain.tcl $< $(SCAN_CUT_CHAIN) $(CHECKS)/scan_cut/netlist.v
+	@{ $(call scan_shift,$(CHECKS)/scan_cut/netlist.v,$(CHECKS)/scan_cut/run); } > $(CHECKS)/scan_cut/check.log 2>&1; \
+	status=$$?; grep "^FAIL " $(CHECKS)/scan_cut/check.log; found=0; missed=0; \
+	for chain in 0 1 2 3 4 5 6 7; do \
+		if [ $$chain -eq $(SCAN_CUT_CHAIN) ]; then expected=FAIL; else expected=PASS; fi; \
+		if grep -q "^$$expected chain $$chain:" $(CHECKS)/scan_cut/check.log; then found=$$((found + 1)); \
+		else echo "chain $$chain: $$expected not reported"; missed=$$((missed + 1)); fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "the check passed the cut netlist"; missed=$$((missed + 1)); fi; \
+	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
+
+# FOUR-STATE
+# From unknown flops and SRAM words, both resets at their minimum length, then traffic and APB
+# accesses, on the RTL and on the netlist. The netlist's scan_out is left out, because its chains
+# end on flops without reset.
+FOUR_STATE := $(CHECKS)/four_state
+FOUR_STATE_DAMAGED := $(CHECKS)/four_state_damaged
+
+# $(call four_state,label,design files,work folder,plusargs)
+four_state = rm -rf $(3); start=$$(date +%s); \
+	$(call simulate,$(2) tb/four_state_tb.sv,four_state_tb,$(3),$(4)); status=$$?; \
+	$(call bench_result,$(1),$(3))
+
+check_four_state: $(filter $(PLACED_NETLIST),$(NETLIST))
+	@passed=0; failed=0; $(verdict_function); \
+	$(call four_state,rtl,$(RTL),$(FOUR_STATE)/rtl,); \
+	if [ -f $(NETLIST) ]; then $(call four_state,netlist,$(NETLIST),$(FOUR_STATE)/netlist,+scan_out_unjudged); \
+	else verdict 1 "netlist: $(NETLIST) not found"; fi; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The RTL check must fail on a copy in which the flop behind road_valid lost its reset.
+check_four_state_selftest:
+	rm -rf $(FOUR_STATE_DAMAGED) && mkdir -p $(FOUR_STATE_DAMAGED)/rtl
+	cp $(RTL) $(FOUR_STATE_DAMAGED)/rtl/
+	sed -i "/^ *output_valid <= 1'b0;$$/d" $(FOUR_STATE_DAMAGED)/rtl/eland_merge.sv
+	! cmp -s rtl/eland_merge.sv $(FOUR_STATE_DAMAGED)/rtl/eland_merge.sv
+	@{ passed=0; failed=0; $(verdict_function); \
+		$(call four_state,rtl,$(addprefix $(FOUR_STATE_DAMAGED)/,$(RTL)),$(FOUR_STATE_DAMAGED)/run,); \
+		echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]; } > $(FOUR_STATE_DAMAGED)/check.log 2>&1; \
+	status=$$?; grep "^FAIL " $(FOUR_STATE_DAMAGED)/check.log; found=0; missed=0; \
+	if grep -q "^FAIL rtl road_valid:" $(FOUR_STATE_DAMAGED)/check.log; then found=$$((found + 1)); \
+	else echo "not reported: road_valid"; missed=$$((missed + 1)); fi; \
+	if [ $$status -eq 0 ]; then echo "the check passed the damaged RTL"; missed=$$((missed + 1)); fi; \
+	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
+
+# SIGN-OFF
+# Rebuilds the layout from the RTL, runs the sign-off command and then the project's own checks on the
+# final design. Every step runs, and the last line counts them.
+FINAL_NETLIST := $(RESULTS)/6_final.v
+SIGNOFF_OUT := $(BUILD)/signoff/eland_prf
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; \
+	report() { if [ $$2 -eq 0 ]; then echo "PASS $$1"; passed=$$((passed + 1)); \
+		else tail -20 $(SIGNOFF_LOGS)/$$1.log; echo "FAIL $$1"; failed=$$((failed + 1)); fi; }; \
+	$(MAKE) --no-print-directory layout > $(SIGNOFF_LOGS)/layout.log 2>&1; report layout $$?; \
+	signoff run signoff/eland_prf.toml -j 10 > $(SIGNOFF_LOGS)/signoff.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(SIGNOFF_LOGS)/signoff.log; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff.log; report signoff $$?; \
+	for target in check_floorplan check_clock; do \
+		$(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; report $$target $$?; done; \
+	for target in check_scan_shift check_four_state; do \
+		$(MAKE) --no-print-directory $$target NETLIST=$(FINAL_NETLIST) > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
+		report $$target $$?; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
