@@ -423,3 +423,73 @@ signoff:
 		$(MAKE) --no-print-directory $$target NETLIST=$(FINAL_NETLIST) > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
 		report $$target $$?; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# HAND-OFF VIEWS
+# The views of the block for the level above, from the final database: the GDS, an abstract, the
+# netlists, the parasitics of every corner, the constraints of both modes and a timing model for
+# each corner. Each model is written in a session with its corner alone loaded, because with several
+# loaded a model can take the slow corner's clock to output. Its constraints leave out the driving
+# cells, whose delay the model writer can count into every arc. The constraints written for the
+# views name the slow library in each driving cell, so that name is taken out and every corner
+# drives the ports with a buffer of its own library.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_DESIGN := eland_prf
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_INPUTS := flow/handoff_views.tcl flow/handoff_timing.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+HANDOFF_SESSION = DB_IN=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEWS=$(VIEWS)
+
+.PHONY: handoff check_handoff clean_handoff
+
+handoff: check_handoff
+	@ls -l $(HANDOFF) | grep " $(HANDOFF_DESIGN)"
+
+$(STAMPS)/handoff.sha: FORCE $(FINAL_GDS)
+	@$(call update_stamp,$(STAMPS)/gds.sha $(HANDOFF_INPUTS))
+
+$(HANDOFF)/views.done: $(STAMPS)/handoff.sha
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
+	cp $(FINAL_GDS) $(HANDOFF)/$(HANDOFF_DESIGN).gds
+	$(HANDOFF_SESSION) $(call layout_script,flow/handoff_views.tcl) > $(HANDOFF_WORK)/views.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	sed '/^set_driving_cell /d' constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc
+	! grep -q set_driving_cell $(HANDOFF_WORK)/func_model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+		$(HANDOFF_SESSION) CORNERS=$$corner SDC=$(HANDOFF_WORK)/func_model.sdc \
+			MODEL_OUT=$(HANDOFF)/$(HANDOFF_DESIGN)_$$corner.lib $(call layout_script,flow/handoff_timing.tcl) \
+			> $(HANDOFF_WORK)/model_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
+		grep "^$$corner: setup" $(HANDOFF_WORK)/model_$$corner.log; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+		$(HANDOFF_SESSION) CORNERS="$(HANDOFF_CORNERS)" SDC=constraints/$$mode.sdc \
+			SDC_OUT=$(HANDOFF)/$(HANDOFF_DESIGN)_$$mode.sdc $(call layout_script,flow/handoff_timing.tcl) \
+			> $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+		sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(HANDOFF)/$(HANDOFF_DESIGN)_$$mode.sdc; \
+	done
+	touch $@
+
+# Every view is read back: the abstract against the database, each model alone in the timer, the
+# constraints with the netlist and parasitics, and the corners against each other.
+check_handoff: $(HANDOFF)/views.done
+	@rm -f $(HANDOFF_WORK)/check*.log $(HANDOFF_WORK)/clock_to_output_*.txt; \
+	run_check() { log=$(HANDOFF_WORK)/check_$$1.log; shift; "$$@" > $$log 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL) " $$log; \
+		if [ $$status -ne 0 ] && ! grep -q "^FAIL " $$log; then echo "FAIL $$(basename $$log .log): exit status $$status, see $$log"; fi; }; \
+	{ run_check layout env $(HANDOFF_SESSION) $(call layout_script,flow/check_handoff_layout.tcl); \
+	for corner in $(HANDOFF_CORNERS); do \
+		run_check liberty_$$corner env DESIGN=$(HANDOFF_DESIGN) CORNER=$$corner HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) \
+			sta -no_init -exit flow/check_handoff_liberty.tcl; done; \
+	for mode in $(HANDOFF_MODES); do \
+		run_check sdc_$$mode env DESIGN=$(HANDOFF_DESIGN) MODE=$$mode CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF) \
+			VIEWS=$(VIEWS) sta -no_init -exit flow/check_handoff_sdc.tcl; done; \
+	run_check files env DESIGN=$(HANDOFF_DESIGN) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) \
+		FINAL_GDS=$(FINAL_GDS) tclsh flow/check_handoff_files.tcl; } > $(HANDOFF_WORK)/check.log; \
+	cat $(HANDOFF_WORK)/check.log; \
+	passed=$$(grep -c "^PASS " $(HANDOFF_WORK)/check.log); failed=$$(grep -c "^FAIL " $(HANDOFF_WORK)/check.log); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+clean: clean_handoff
+
+clean_handoff:
+	rm -rf $(HANDOFF)
