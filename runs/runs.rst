@@ -14,6 +14,7 @@ commit   stage reached     WNS ns   TNS ns   hold ns  overflow  DRC    area um2 
 132aa9d  clock tree        +0.593   0.000    +0.150   --        --     --           route_first.rst
 132aa9d  global route      +0.548   0.000    +0.150   0         --     --           route_first.rst
 132aa9d  detailed route    +0.527   0.000    +0.112   0         0      443,193      route_first.rst
+132aa9d  sign-off          +0.631   0.000    +0.113   0         0      443,193      signoff_first.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing.
