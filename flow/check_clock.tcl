@@ -5,23 +5,7 @@ set slew_limit [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : 0.1
 set clock clk
 set corners {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
 
-set passed 0
-set failed 0
-
-proc result {ok name detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0 || $::passed == 0}]
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 # DESIGN
 set loaded [catch {

@@ -19,8 +19,7 @@ set rows {
   south {R0 index3 index2 bank2 bank3}
 }
 
-set passed 0
-set failed 0
+source [file join [file dirname [info script]] check_report.tcl]
 
 # Runs a check body that returns {ok detail}. An error or a missing object counts as a failure.
 proc check {name body} {
@@ -28,19 +27,7 @@ proc check {name body} {
     set result [list 0 "could not be checked: $result"]
   }
   lassign $result ok detail
-  set detail [string map {\\ {}} $detail]
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0 || $::passed == 0}]
+  result $ok $name [string map {\\ {}} $detail]
 }
 
 proc um {value} { return [expr {double($value) / $::dbu}] }

@@ -1,33 +1,10 @@
-set passed 0
-set failed 0
-
-proc result {ok name detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0 || $::passed == 0}]
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc read_text {path} {
   set channel [open $path r]
   set text [read $channel]
   close $channel
   return $text
-}
-
-# The first few names of a list, for a message.
-proc some {names} {
-  set shown [lrange $names 0 4]
-  if {[llength $names] > 5} { lappend shown "and [expr {[llength $names] - 5}] more" }
-  return [join $shown ", "]
 }
 
 # Differences between two lists of names, or an empty string where they hold the same names.

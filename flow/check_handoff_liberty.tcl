@@ -1,26 +1,4 @@
-set passed 0
-set failed 0
-
-proc result {ok name detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0 || $::passed == 0}]
-}
-
-proc some {names} {
-  set shown [lrange $names 0 4]
-  if {[llength $names] > 5} { lappend shown "and [expr {[llength $names] - 5}] more" }
-  return [join $shown ", "]
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 set name $::env(DESIGN)
 set corner $::env(CORNER)

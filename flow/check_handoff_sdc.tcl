@@ -1,20 +1,4 @@
-set passed 0
-set failed 0
-
-proc result {ok name detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0 || $::passed == 0}]
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 # Runs a command with its messages kept, and returns the error or the first warning, or nothing.
 proc quietly {command} {

@@ -18,12 +18,12 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+model = ["tb/models/eland_sram_model.v", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+model = ["tb/models/eland_sram_model.v", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
