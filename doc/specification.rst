@@ -499,3 +499,13 @@ bounds above), ``backpressure``, ``resets`` (each reset alone in mid-traffic and
 access, then an access in the first cycle after), ``reset_random`` (both resets at 120 ns from a random
 start state, in each cycle of a crossing), ``control`` (disable, configuration change, re-enable),
 ``errors`` and ``review`` (the directed cases of the design review).
+
+The ECO revision's bench adds these cases to the runs above:
+
+- ``dead_cap`` set with two dead layers at threshold 7: a pattern matched on five live layers fires in
+  the base revision and not in the ECO revision, and one matched on all six fires in both.
+- A CTRL write of 0 while running, with ``dead_cap`` at 1: ``enable`` falls, ``dead_cap`` stays 1, and the
+  write ends without ``apb_pslverr``. The same with ``dead_cap`` written 0 and 1 while not drained, and a
+  write that changes ``dead_cap`` while drained.
+- A pattern that first reaches the threshold by its dead layers under the base count, but not under the
+  ECO count, fires once on the update that brings the ECO count to the threshold.
