@@ -49,3 +49,21 @@ on timing and 6 mW added per SRAM on power), so those figures are estimates. The
 with the block's 65 met5 supply straps as ideal sources, so it is the block's own share. The chip
 grid's drop from its bumps to those straps adds to it and must fit in the rest of the 3%. Glitch
 power is not counted.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` was then run in a fresh clone of commit efdd4a0, with an empty build folder. It
+rebuilt the layout from the RTL and gave the same figures, with ``record`` now compared against
+``runs/signoff.csv``::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS eland_prf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS signoff
+  PASS check_floorplan
+  PASS check_clock
+  PASS check_scan_shift
+  PASS check_four_state
+  6 passed, 0 failed
+
+The whole target took 19.5 minutes at 10 cores for sign-off and 8 threads for the flow.
