@@ -18,7 +18,8 @@ export SYNTH_NETLIST_FILES := $(abspath $(SYNTH))/eland_prf.v
 export VIEWS_DIR := $(abspath $(VIEWS))
 
 .PHONY: all views synth synth_two_banks outline floorplan place cts grt route gds layout clean FORCE check_floorplan check_place_selftest ci tools_present \
-	check_floorplan_selftest check_equivalence check_clock check_clock_selftest signoff
+	check_floorplan_selftest check_equivalence check_clock check_clock_selftest signoff \
+	check_sram_slew check_sram_slew_selftest
 .DELETE_ON_ERROR:
 
 all: place
@@ -214,6 +215,28 @@ check_clock_selftest: $(RESULTS)/4_cts.odb
 	if grep -q "^FAIL insertion delay ss:" $(CHECKS)/damaged_clock/tightened.log && [ $$status -ne 0 ]; then \
 		found=$$((found + 1)); else echo "not reported: insertion delay ss at 1.0 ns"; missed=$$((missed + 1)); fi; \
 	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
+
+# SRAM INPUT SLEW
+# The worst routed slew at the SRAMs' address, data, mask and select inputs, one corner at a time.
+# The constraints are the source ones, because the flow's name the slow library in every driving cell.
+SRAM_SLEW_CORNERS := ss ff
+
+# $(call sram_slew,log prefix,settings)
+sram_slew = status=0; for corner in $(SRAM_SLEW_CORNERS); do log=$(1)_$$corner.log; \
+	$(2) DB_IN=$(RESULTS)/6_final.odb SDC=constraints/func.sdc VIEWS=$(VIEWS) CORNER=$$corner \
+		$(call layout_script,flow/check_sram_slew.tcl) > $$log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL) " $$log || { tail -20 $$log; status=1; }; done
+
+check_sram_slew: $(FINAL_GDS)
+	mkdir -p $(CHECKS)
+	@$(call sram_slew,$(CHECKS)/sram_slew,); [ $$status -eq 0 ]
+
+# The check must fail at ss against a limit below the worst slew that the layout has.
+check_sram_slew_selftest: $(FINAL_GDS)
+	rm -rf $(CHECKS)/sram_slew_tightened && mkdir -p $(CHECKS)/sram_slew_tightened
+	@$(call sram_slew,$(CHECKS)/sram_slew_tightened/check,SRAM_SLEW_LIMIT=0.05); \
+	if [ $$status -ne 0 ] && grep -q "^FAIL sram input slew ss:" $(CHECKS)/sram_slew_tightened/check_ss.log; then \
+		echo "1 passed, 0 failed"; else echo "not reported: sram input slew ss at 0.05 ns"; echo "0 passed, 1 failed"; exit 1; fi
 
 # CLEAN
 clean:
@@ -417,7 +440,7 @@ signoff:
 	signoff run signoff/eland_prf.toml -j 10 > $(SIGNOFF_LOGS)/signoff.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(SIGNOFF_LOGS)/signoff.log; \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff.log; report signoff $$?; \
-	for target in check_floorplan check_clock; do \
+	for target in check_floorplan check_clock check_sram_slew; do \
 		$(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; report $$target $$?; done; \
 	for target in check_scan_shift check_four_state; do \
 		$(MAKE) --no-print-directory $$target NETLIST=$(FINAL_NETLIST) > $(SIGNOFF_LOGS)/$$target.log 2>&1; \

@@ -96,7 +96,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # SLEW
-# The macro views limit address and mask pins to 0.04 ns, which no cell meets. The flow reads a copy
-# of the views without that limit, where these pins fall back to the views' default of 0.5 ns, and
-# every pin of the design is held to that here.
+# Every pin is held to 0.5 ns here. The SRAMs' address, data, mask and select inputs are held to
+# 0.10 ns in the run-time copies of their Liberty views, because the timer takes no slew limit on a
+# single pin (Eland-PRF specification, section SRAM input slew).
 set_max_transition 0.5 [current_design]

@@ -463,6 +463,18 @@ APB in                     40 - 16 - 0.4 = 23.6 ns
 APB out                    40 - 16 - 0.4 - 3.5 = 20.1 ns
 =========================  ===================================  ==========================================
 
+SRAM input slew
+---------------
+
+The SRAMs' Liberty tables end at 0.04 ns of input slew, and the address and mask pins carry that figure as
+their limit, which no cell meets at the slow corner. We hold every address, data, mask and select input of
+the macros to 0.10 ns instead, which a sized driver next to the pin reaches at ss. A buf_4 there gives
+0.059 ns into 6.7 fF and 0.128 ns into 24.4 fF, so 0.10 ns allows about 17 fF: the pin's 6.9 fF and about
+60 um of met2 or met3. The macros' setup and hold are then read at most 2.5 times past the end of their
+tables, against 12 times at the design's 0.5 ns. The timer takes no slew limit on a single pin, so the limit
+stands in the run-time copy of each SRAM's Liberty view, which synthesis, repair and timing read at both
+corners.
+
 ECO
 ===
 

@@ -17,7 +17,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # LIBRARIES
 # The SRAM views are run-time copies (flow/macro_views.tcl): antenna gate areas added, and their
-# 0.04 ns pin limit removed. They have a typical view only, which both corners read.
+# 0.04 ns pin limit replaced by the 0.10 ns of the specification. They have a typical view only,
+# which both corners read.
 VIEWS_DIR ?= $(PROJECT_DIR)/build/views
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8

@@ -47,13 +47,18 @@ foreach bank {0 1 2 3} {
   dict set clusters bank$bank [list $x $y]
 }
 
-# The register block is the unit whose flops write the index macros, and its spares stand at the
-# mean place of its cells.
+# The register block is the unit whose flops write the index macros, through the buffers that repair
+# puts in front of the macros' pins, and its spares stand at the mean place of its cells.
 set units {}
 foreach lane {0 1 2 3} {
   foreach iterm [[dict get $macros index$lane] getITerms] {
     if {![string match din0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+      set inputs [lmap input [[$driver getInst] getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }]
+      if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} break
+      set driver [[[lindex $inputs 0] getNet] getFirstOutput]
+    }
     if {$driver ne "NULL"} { dict incr units [lindex [split [[$driver getInst] getName] .] 0] }
   }
 }
@@ -66,7 +71,7 @@ foreach inst [$block getInsts] {
   lappend xs [$box xMin]
   lappend ys [$box yMin]
 }
-if {![llength $xs]} { error "no cells of the register block found" }
+if {![llength $xs]} { error "no cells of the register block $register_unit found, drivers by unit: $units" }
 set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 set y [expr {min(max($y, [to_dbu [expr {$middle_y0 + 40.0}]]), [to_dbu [expr {$middle_y1 - 40.0}]])}]

@@ -39,7 +39,7 @@ reason = "both resets assert asynchronously and are released by a two-flop synch
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM views limit address and mask pins to 0.04 ns of slew, which no cell meets; the constraints hold them to 0.5 ns"
+reason = "the SRAM views limit address and mask pins to 0.04 ns of slew, the end of their tables, which no cell meets; the flow holds every SRAM address, data, mask and select input to 0.10 ns in its run-time Liberty views (routed worst 0.069 ns at ss, 0.031 ns at ff, make check_sram_slew), and the constraints hold them to 0.5 ns"
 
 [[crossing]]
 scheme = "synchroniser"
