@@ -425,7 +425,16 @@ static IR drop, each rail                3% of 1.80 V = 54 mV
 power of each SRAM                       2.9 mW from its Liberty plus 6 mW = 8.9 mW
 all eight SRAMs                          71.2 mW, 39.6 mA at 1.80 V
 standard cells                           from the activity of the workload run
+feed points                              both ends of each met5 strap, at the west and east core edges
 =======================================  ==============================================================
+
+The chip's met5 grid joins the block at the west and east ends of its straps, so the drop is computed
+with each rail fed there only. A met5 strap is 1.6 um wide and 2679.5 um long, which at 0.0285 ohm per
+square is 47.7 ohm. The block draws about 101 mW, or 56 mA at 1.80 V, over 65 straps of each rail, so a
+strap carries about 0.87 mA. Drawn evenly along a strap fed at both ends, that current drops I x R / 8 =
+5.2 mV at the strap's middle, 0.29% of the supply. The met4 straps and met1 rails add a few tenths of a
+millivolt under the densest logic. We expect about 0.3%, well inside the 3% budget, so the strap width and
+pitch stay as the chip grid sets them.
 
 Clock tree and port budgets
 ---------------------------
