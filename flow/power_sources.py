@@ -1,4 +1,3 @@
-"""Print sign-off's supply feed points: both ends of every met5 strap, where the chip grid joins."""
 import re
 import sys
 
