@@ -7,7 +7,7 @@ detector sector. It takes hits from the eight-layer tracker on four links, looks
 stored patterns, records which layers of each pattern have matched in the current event, and sends a road to
 the track fitter on the update at which a pattern first reaches its layer threshold. We build it in sky130
 (sky130_fd_sc_hd and the kit's SRAM macros) at 75 MHz at the ss 1.60 V 100 C corner, as one flat block with
-eight SRAMs and about 32,000 standard cells.
+eight SRAMs and about 25,400 standard cells.
 
 Ports, bit positions, registers and the outcome of requests that meet are given in the Eland-PRF interface
 document. This document gives the design behind them and derives its sizes and budgets.

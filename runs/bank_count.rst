@@ -16,6 +16,11 @@ BANK_COUNT    cells   registers  clock gates  macros
 Figures are from commit 334d04b. An earlier build, before the control unit was complete, gave
 27,375 and 19,040.
 
+The requirements estimate about 32,000 cells. With ``BANK_COUNT`` at 4, the largest accepted value,
+synthesis gives about 25,400, so the plan's size is corrected to that figure, and the size stands
+without an open item. The locked limit of 64,000 cells is the size check's ceiling, which allows for
+other synthesis settings, and not the estimate.
+
 We keep ``BANK_COUNT`` = 4. It lies nearer the planned 32,000 cells, it is the planned value,
 and it is the only one that sustains one update per bank per cycle at the full hit rate. With two
 banks each bank would have to take two to three survivors per cycle, which its one-update
