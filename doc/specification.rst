@@ -325,6 +325,14 @@ presetn    core, clk        two stages to see the request low, one cycle to fini
 We take 120 ns (3 pclk periods) as the minimum for each reset, alone or together, so that one figure serves
 both. The core's flops need no minimum length, because they are cleared asynchronously.
 
+The minimum also hides the flag that guards the core's request synchronizer. For two clk edges after the
+core reset is released, that synchronizer still shows its reset value of 0, which says nothing about the
+request, so ``request_seen_low`` may be set only from the third edge on, which ``request_sync_filled[1]``
+marks. At 120 ns (9 clk periods) the flag decides nothing. The APB side drops the request of a cut access
+on the second pclk edge after ``rst_n`` falls, at most 80 ns into the reset, so the request is already low
+when the core takes its first sample, with or without the flag. A fault in the flag shows at the ports only
+for a core reset shorter than about 53 ns during an access, which the testbench never applies.
+
 Test
 ====
 
