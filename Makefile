@@ -456,63 +456,122 @@ signoff:
 # views name the slow library in each driving cell, so that name is taken out and every corner
 # drives the ports with a buffer of its own library.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_DESIGN := eland_prf
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
-HANDOFF_INPUTS := flow/handoff_views.tcl flow/handoff_timing.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
-HANDOFF_SESSION = DB_IN=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) VIEWS=$(VIEWS)
+HANDOFF_INPUTS := flow/handoff_views.tcl flow/abstract_lef.tcl flow/handoff_timing.tcl \
+	$(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
 
-.PHONY: handoff check_handoff clean_handoff
+# Each revision's views come from its own final database and GDS, into build/handoff/REVISION. The
+# ECO's inputs are taken here, so they must be set ahead of this section or on the command line.
+ECO_DB ?= $(BUILD)/eco/flow/results/sky130hd/eland_prf/eco/6_final.odb
+ECO_GDS ?= $(BUILD)/eco/flow/results/final.gds
+HANDOFF_DB_base := $(RESULTS)/6_final.odb
+HANDOFF_GDS_base := $(FINAL_GDS)
+HANDOFF_DB_eco := $(ECO_DB)
+HANDOFF_GDS_eco := $(ECO_GDS)
+
+# $(call handoff_session,revision)
+handoff_session = DB_IN=$(HANDOFF_DB_$(1)) HANDOFF_DIR=$(HANDOFF)/$(1) WORK_DIR=$(HANDOFF)/$(1)/work VIEWS=$(VIEWS)
+
+.PHONY: handoff handoff_eco check_handoff check_handoff_eco check_handoff_selftest clean_handoff
 
 handoff: check_handoff
-	@ls -l $(HANDOFF) | grep " $(HANDOFF_DESIGN)"
+	@ls -l $(HANDOFF)/base | grep " $(HANDOFF_DESIGN)"
 
-$(STAMPS)/handoff.sha: FORCE $(FINAL_GDS)
+handoff_eco: check_handoff_eco
+	@ls -l $(HANDOFF)/eco | grep " $(HANDOFF_DESIGN)"
+
+$(STAMPS)/handoff_base.sha: FORCE $(FINAL_GDS)
 	@$(call update_stamp,$(STAMPS)/gds.sha $(HANDOFF_INPUTS))
 
-$(HANDOFF)/views.done: $(STAMPS)/handoff.sha
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
-	cp $(FINAL_GDS) $(HANDOFF)/$(HANDOFF_DESIGN).gds
-	$(HANDOFF_SESSION) $(call layout_script,flow/handoff_views.tcl) > $(HANDOFF_WORK)/views.log 2>&1 \
-		|| { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
-	sed '/^set_driving_cell /d' constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc
-	! grep -q set_driving_cell $(HANDOFF_WORK)/func_model.sdc
+$(STAMPS)/handoff_eco.sha: FORCE $(HANDOFF_DB_eco) $(HANDOFF_GDS_eco)
+	@$(call update_stamp,$(HANDOFF_DB_eco) $(HANDOFF_GDS_eco) $(HANDOFF_INPUTS))
+
+$(HANDOFF)/base/views.done $(HANDOFF)/eco/views.done: $(HANDOFF)/%/views.done: $(STAMPS)/handoff_%.sha
+	rm -rf $(@D) && mkdir -p $(@D)/work
+	cp $(HANDOFF_GDS_$*) $(@D)/$(HANDOFF_DESIGN).gds
+	$(call handoff_session,$*) $(call layout_script,flow/handoff_views.tcl) > $(@D)/work/views.log 2>&1 \
+		|| { tail -20 $(@D)/work/views.log; exit 1; }
+	grep -E "^(VDD|VSS|met5 obstructions):" $(@D)/work/views.log
+	sed '/^set_driving_cell /d' constraints/func.sdc > $(@D)/work/func_model.sdc
+	! grep -q set_driving_cell $(@D)/work/func_model.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-		$(HANDOFF_SESSION) CORNERS=$$corner SDC=$(HANDOFF_WORK)/func_model.sdc \
-			MODEL_OUT=$(HANDOFF)/$(HANDOFF_DESIGN)_$$corner.lib $(call layout_script,flow/handoff_timing.tcl) \
-			> $(HANDOFF_WORK)/model_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model_$$corner.log; exit 1; }; \
-		grep "^$$corner: setup" $(HANDOFF_WORK)/model_$$corner.log; \
+		$(call handoff_session,$*) CORNERS=$$corner SDC=$(@D)/work/func_model.sdc \
+			MODEL_OUT=$(@D)/$(HANDOFF_DESIGN)_$$corner.lib $(call layout_script,flow/handoff_timing.tcl) \
+			> $(@D)/work/model_$$corner.log 2>&1 || { tail -20 $(@D)/work/model_$$corner.log; exit 1; }; \
+		grep "^$$corner: setup" $(@D)/work/model_$$corner.log; \
 	done
 	for mode in $(HANDOFF_MODES); do \
-		$(HANDOFF_SESSION) CORNERS="$(HANDOFF_CORNERS)" SDC=constraints/$$mode.sdc \
-			SDC_OUT=$(HANDOFF)/$(HANDOFF_DESIGN)_$$mode.sdc $(call layout_script,flow/handoff_timing.tcl) \
-			> $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
-		sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(HANDOFF)/$(HANDOFF_DESIGN)_$$mode.sdc; \
+		$(call handoff_session,$*) CORNERS="$(HANDOFF_CORNERS)" SDC=constraints/$$mode.sdc \
+			SDC_OUT=$(@D)/$(HANDOFF_DESIGN)_$$mode.sdc $(call layout_script,flow/handoff_timing.tcl) \
+			> $(@D)/work/sdc_$$mode.log 2>&1 || { tail -20 $(@D)/work/sdc_$$mode.log; exit 1; }; \
+		sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(@D)/$(HANDOFF_DESIGN)_$$mode.sdc; \
 	done
 	touch $@
 
-# Every view is read back: the abstract against the database, each model alone in the timer, the
-# constraints with the netlist and parasitics, and the corners against each other.
-check_handoff: $(HANDOFF)/views.done
-	@rm -f $(HANDOFF_WORK)/check*.log $(HANDOFF_WORK)/clock_to_output_*.txt; \
-	run_check() { log=$(HANDOFF_WORK)/check_$$1.log; shift; "$$@" > $$log 2>&1; status=$$?; \
+# Every view of a revision is read back: the abstract against the database, each model alone in the
+# timer, the constraints with the netlist and parasitics, and the corners against each other.
+# $(call check_views,revision)
+check_views = rm -f $(HANDOFF)/$(1)/work/check*.log $(HANDOFF)/$(1)/work/clock_to_output_*.txt; \
+	run_check() { log=$(HANDOFF)/$(1)/work/check_$$1.log; shift; "$$@" > $$log 2>&1; status=$$?; \
 		grep -E "^(PASS|FAIL) " $$log; \
 		if [ $$status -ne 0 ] && ! grep -q "^FAIL " $$log; then echo "FAIL $$(basename $$log .log): exit status $$status, see $$log"; fi; }; \
-	{ run_check layout env $(HANDOFF_SESSION) $(call layout_script,flow/check_handoff_layout.tcl); \
+	{ run_check layout env $(call handoff_session,$(1)) $(call layout_script,flow/check_handoff_layout.tcl); \
 	for corner in $(HANDOFF_CORNERS); do \
-		run_check liberty_$$corner env DESIGN=$(HANDOFF_DESIGN) CORNER=$$corner HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) \
-			sta -no_init -exit flow/check_handoff_liberty.tcl; done; \
+		run_check liberty_$$corner env DESIGN=$(HANDOFF_DESIGN) CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/$(1) \
+			WORK_DIR=$(HANDOFF)/$(1)/work sta -no_init -exit flow/check_handoff_liberty.tcl; done; \
 	for mode in $(HANDOFF_MODES); do \
-		run_check sdc_$$mode env DESIGN=$(HANDOFF_DESIGN) MODE=$$mode CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF) \
+		run_check sdc_$$mode env DESIGN=$(HANDOFF_DESIGN) MODE=$$mode CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF)/$(1) \
 			VIEWS=$(VIEWS) sta -no_init -exit flow/check_handoff_sdc.tcl; done; \
-	run_check files env DESIGN=$(HANDOFF_DESIGN) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) \
-		FINAL_GDS=$(FINAL_GDS) tclsh flow/check_handoff_files.tcl; } > $(HANDOFF_WORK)/check.log; \
-	cat $(HANDOFF_WORK)/check.log; \
-	passed=$$(grep -c "^PASS " $(HANDOFF_WORK)/check.log); failed=$$(grep -c "^FAIL " $(HANDOFF_WORK)/check.log); \
+	run_check files env DESIGN=$(HANDOFF_DESIGN) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF)/$(1) \
+		WORK_DIR=$(HANDOFF)/$(1)/work FINAL_GDS=$(HANDOFF_GDS_$(1)) tclsh flow/check_handoff_files.tcl; } \
+		> $(HANDOFF)/$(1)/work/check.log; \
+	cat $(HANDOFF)/$(1)/work/check.log; \
+	passed=$$(grep -c "^PASS " $(HANDOFF)/$(1)/work/check.log); failed=$$(grep -c "^FAIL " $(HANDOFF)/$(1)/work/check.log); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+check_handoff: $(HANDOFF)/base/views.done
+	@$(call check_views,base)
+
+check_handoff_eco: $(HANDOFF)/eco/views.done
+	@$(call check_views,eco)
+
+# The abstract check must fail on a damaged copy of the base revision's LEF, with the first signal
+# pin moved, the VSS pin dropped, one VDD strap left out and another blocked on met5, and met2
+# blocked over half the die. It must also fail on the good LEF against a copy of the database with
+# a met5 obstruction between two straps, which the LEF leaves open.
+HANDOFF_DAMAGED := $(HANDOFF)/damaged
+HANDOFF_DAMAGES := "lef signal pin shapes" "lef supply pins" "lef supply VSS" "lef supply VDD" \
+	"lef supply clearance" "lef obstructions"
+
+check_handoff_selftest: $(HANDOFF)/base/views.done
+	rm -rf $(HANDOFF_DAMAGED) && mkdir -p $(HANDOFF_DAMAGED)
+	LEF_IN=$(HANDOFF)/base/$(HANDOFF_DESIGN).lef LEF_OUT=$(HANDOFF_DAMAGED)/$(HANDOFF_DESIGN).lef \
+		tclsh flow/damage_handoff_lef.tcl > $(HANDOFF_DAMAGED)/damage_lef.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DAMAGED)/damage_lef.log; exit 1; }
+	DB_IN=$(HANDOFF_DB_base) DB_OUT=$(HANDOFF_DAMAGED)/final.odb $(call layout_script,flow/damage_handoff_layout.tcl) \
+		> $(HANDOFF_DAMAGED)/damage_layout.log 2>&1 || { tail -20 $(HANDOFF_DAMAGED)/damage_layout.log; exit 1; }
+	@found=0; missed=0; \
+	DB_IN=$(HANDOFF_DB_base) HANDOFF_DIR=$(HANDOFF)/base LEF=$(HANDOFF_DAMAGED)/$(HANDOFF_DESIGN).lef \
+		$(call layout_script,flow/check_handoff_layout.tcl) > $(HANDOFF_DAMAGED)/check_lef.log 2>&1; status=$$?; \
+	grep "^FAIL " $(HANDOFF_DAMAGED)/check_lef.log; \
+	for expected in $(HANDOFF_DAMAGES); do \
+		if grep -q "^FAIL $$expected:" $(HANDOFF_DAMAGED)/check_lef.log; then found=$$((found + 1)); \
+		else echo "not reported: $$expected"; missed=$$((missed + 1)); fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "the check passed the damaged LEF"; missed=$$((missed + 1)); fi; \
+	DB_IN=$(HANDOFF_DAMAGED)/final.odb HANDOFF_DIR=$(HANDOFF)/base \
+		$(call layout_script,flow/check_handoff_layout.tcl) > $(HANDOFF_DAMAGED)/check_layout.log 2>&1; status=$$?; \
+	grep "^FAIL " $(HANDOFF_DAMAGED)/check_layout.log; \
+	if grep -q "^FAIL lef met5 obstructions:" $(HANDOFF_DAMAGED)/check_layout.log && [ $$status -ne 0 ]; then \
+		found=$$((found + 1)); else echo "not reported: lef met5 obstructions"; missed=$$((missed + 1)); fi; \
+	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
 
 clean: clean_handoff
 
 clean_handoff:
 	rm -rf $(HANDOFF)
+
+include eco/eco.mk
+include eco/layout.mk

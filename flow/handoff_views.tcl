@@ -4,9 +4,13 @@ set name [$block getName]
 set out $::env(HANDOFF_DIR)
 
 # ABSTRACT
-# Every layer that the block uses is blocked over the whole die, so the level above reaches the
-# block at its pins only.
-write_abstract_lef -bloat_occupied_layers $out/$name.lef
+# Every layer under met5 is blocked over the whole die, so the level above reaches the block at its
+# pins only. The layout tool's abstract blocks met5 as well, over the supply straps, so its supply
+# pins and obstructions are written again from the straps, and the chip's met5 grid can join them.
+source [file join [file dirname [info script]] abstract_lef.tcl]
+set tool_lef $::env(WORK_DIR)/$name.bloated.lef
+write_abstract_lef -bloat_occupied_layers $tool_lef
+write_supply_abstract $block $tool_lef $out/$name.lef met5
 
 # NETLISTS
 # The plain netlist leaves out fill, decap and taps. It keeps the antenna diodes, which the flow's
