@@ -574,4 +574,3 @@ clean_handoff:
 	rm -rf $(HANDOFF)
 
 include eco/eco.mk
-include eco/layout.mk

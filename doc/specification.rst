@@ -503,8 +503,20 @@ The base revision counts every dead layer toward the threshold. The ECO revision
 The test of whether the pattern had already fired uses the same count of the old flags. At threshold 7 with
 two dead layers, the base revision needs five of the six live layers and the ECO revision needs all six.
 
-- The change sits inside the update loop, in front of the threshold compare. It awaits the physics group's
-  fake-rate review, so both revisions ship.
+The ECO count differs from the base count by a term of the configuration alone::
+
+    popcount(flags & ~dead_mask) + (dead_mask != 0) = popcount(flags | dead_mask) - correction
+    correction = popcount(dead_mask) - 1 if dead_mask != 0, else 0
+
+So each bank keeps the base count in its update loop and compares it with ``threshold + correction``, which
+the register block forms from its flops, saturated at 15 because no count exceeds 8. The road's count field
+is the bank's count less the correction. The ECO count reaches the threshold exactly when the base count
+reaches the raised threshold, on the same update, so the fire decision and the already-fired test follow the
+ECO count. The loop's own path is unchanged, and the changed logic is the correction (about 30 gates), the
+adder in front of the banks' threshold inputs and a 4-bit subtracter in front of each bank's road queue.
+
+- The change sits in the update loop's threshold compare. It awaits the physics group's fake-rate review, so
+  both revisions ship.
 - Macros, pins, the power grid and the clock tree stay frozen, and at most 300 cells may move. The new flop
   joins the configuration registers' clock gate leaf and one of chains 0 to 6.
 - About 200 spare gates with tied inputs are spread beside each bank's update logic and by the register
