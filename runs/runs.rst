@@ -15,6 +15,10 @@ commit   stage reached     WNS ns   TNS ns   hold ns  overflow  DRC    area um2 
 132aa9d  global route      +0.548   0.000    +0.150   0         --     --           route_first.rst
 132aa9d  detailed route    +0.527   0.000    +0.112   0         0      443,193      route_first.rst
 132aa9d  sign-off          +0.631   0.000    +0.113   0         0      443,193      signoff_first.rst
+7af7fa3  clock tree        +0.500   0.000    +0.150   --        --     --           closure.rst
+7af7fa3  global route      +0.556   0.000    +0.150   0         --     --           closure.rst
+7af7fa3  detailed route    +0.590   0.000    +0.099   0         0      447,848      closure.rst
+7af7fa3  sign-off          +0.522   0.000    +0.118   0         0      447,848      closure.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing.
