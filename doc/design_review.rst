@@ -5,6 +5,8 @@ Eland-PRF design review
 The plan was checked before design work by working concrete cases through it and recomputing its budgets.
 Each row is a case that failed on the plan, with its severity, the change made or the reason for none, and
 the testbench run or flow check that covers it. The specification describes every fix as the design now is.
+Rows C1 to C6 came later, from reading the signed-off base revision as a block that chip integration
+would take over.
 
 .. csv-table::
    :header: "id", "failing case", "severity", "fix", "covered by"
@@ -19,8 +21,14 @@ the testbench run or flow check that covers it. The specification describes ever
    "R7", "Resetting the crossing's held fields lost accesses. An APB reset after the core had sampled the request made a write with cleared address and data, a write of zeros to CTRL. A core reset after the acknowledge was sampled completed a read with OKAY and zero data.", "medium", "Only the request and acknowledge levels are reset. The held address, data and direction and the held read data have no reset.", "resets (each reset swept over every phase of an APB write and read), reset_random"
    "S1", "A full road queue of the next event could hang a bank. At threshold 6, with lanes 0 to 2 in event N + 1 and lane 3 still in N, the road queue of N + 1 filled while the merge sent only roads of N. Stalling the pipeline would also hold lane 3's entries of N, and N would never close.", "high", "Issue rule in the bank: an entry or closing marker issues only when its page's road queue has room, counting the roads that the pipeline could add, and the other page goes on.", "review: the late-lane case with many roads"
    "S2", "The flags and slots of a road depend on the interleaving. At threshold 6 a pattern hit on all eight layers fires with layers 0 to 5 or with layers 2 to 7, as the arbitration falls, and a check against one fixed order rejects correct roads.", "medium", "Specified as any interleaving that keeps each lane's order, taken at the update that first reaches the threshold. The bench checks roads against that rule.", "road check of every run, and review: a pattern hit on all eight layers"
-   "S3", "In the ECO revision ``dead_cap`` sits in CTRL beside ``enable``. A rule that allowed the ECO bit to be written only while drained would refuse the write that clears enable, and the block could then be stopped only by a reset.", "medium", "A CTRL write while not drained updates ``enable``, keeps ``dead_cap`` and ends without an error.", "the ECO revision's bench, control run with ``dead_cap`` both kept and changed"
+   "S3", "In the ECO revision ``dead_cap`` sits in CTRL beside ``enable``. A rule that allowed the ECO bit to be written only while drained would refuse the write that clears enable, and the block could then be stopped only by a reset.", "medium", "A CTRL write while not drained updates ``enable``, keeps ``dead_cap`` and ends without an error.", "the eco run of the ECO revision's bench, with ``dead_cap`` both kept and changed"
    "S4", "Disabling before the first event had started never reached drained. With the lanes still discarding, no event had started, so there was no end-of-event road word to wait for, and every configuration write failed until a core reset.", "medium", "The block is drained at once, and the next enable repeats the alignment.", "control (disable before the start)"
+   "C1", "The outline was free to change with each synthesis. A later run at another cell area would have moved the die, and with it the pins, the macro rows and every figure of the floorplan.", "medium", "The die is fixed at RTL freeze at 2699.74 x 1808.80 um (4.883 mm2), and the locked limits bound it to 4.84 to 4.93 mm2.", "sign-off goals (die_area_um2)"
+   "C2", "The hand-off abstract blocked every layer over the whole die, the met5 supply straps too. The chip could not join its met5 grid to the block, and the LEF showed no supply pin where the straps are.", "high", "The abstract gives VDD and VSS as pins on their met5 straps, blocks met1 to met4 over the block and blocks met5 only where the layout has met5 that is not a strap.", "make check_handoff and its self-test, closure.rst"
+   "C3", "The SRAMs' tables end at 0.04 ns of input slew, and the design's 0.5 ns let their pins be driven at up to 0.287 ns at ss, so the macros' setup and hold were read up to seven times past the tables.", "medium", "Every address, data, mask and select input of the macros is held to 0.10 ns, derived from a buf_4 next to the pin at ss, in the run-time SRAM views, and repair meets it (0.069 ns at ss).", "make check_sram_slew and its self-test, closure.rst"
+   "C4", "The static drop was computed with every met5 strap fed along its whole length, which gave 0.05% and said nothing about the grid.", "medium", "Both rails are fed at the west and east ends of each met5 strap, where the chip grid joins. The specification derives about 0.3%, and sign-off gives 0.27%.", "sign-off ir with power.sources, closure.rst"
+   "C5", "Two mutants survived the bench: read_pending stuck at 1, taken as equivalent without a proof, and request_sync_filled[1] inverted, which shows only with resets below the minimum.", "low", "The equivalence tool refutes the first with free clocks, and it differs only when pclk runs several times within a clk period. The second shows only with core resets under 53 ns. Both stay, with their reasons, and the reset sweeps now check their pulse length and phases.", "mutants_closure.rst, reset_random"
+   "C6", "The plan's size of about 32,000 cells did not match the design. With BANK_COUNT at its largest accepted value synthesis gives about 25,400.", "low", "The plan's size is corrected to the first synthesis, and the locked 64,000 is kept as the size check's ceiling.", "sign-off size, bank_count.rst"
 
 Budgets that were recomputed and found to hold:
 
