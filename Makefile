@@ -221,9 +221,9 @@ check_clock_selftest: $(RESULTS)/4_cts.odb
 # The constraints are the source ones, because the flow's name the slow library in every driving cell.
 SRAM_SLEW_CORNERS := ss ff
 
-# $(call sram_slew,log prefix,settings)
+# $(call sram_slew,log prefix,settings,database)
 sram_slew = status=0; for corner in $(SRAM_SLEW_CORNERS); do log=$(1)_$$corner.log; \
-	$(2) DB_IN=$(RESULTS)/6_final.odb SDC=constraints/func.sdc VIEWS=$(VIEWS) CORNER=$$corner \
+	$(2) DB_IN=$(or $(3),$(RESULTS)/6_final.odb) SDC=constraints/func.sdc VIEWS=$(VIEWS) CORNER=$$corner \
 		$(call layout_script,flow/check_sram_slew.tcl) > $$log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL) " $$log || { tail -20 $$log; status=1; }; done
 
@@ -574,3 +574,4 @@ clean_handoff:
 	rm -rf $(HANDOFF)
 
 include eco/eco.mk
+include eco/layout.mk

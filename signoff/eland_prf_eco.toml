@@ -1,4 +1,4 @@
-include = "signoff/eland_prf.limits.toml"
+include = ["signoff/eland_prf.limits.toml", "signoff/eland_prf_sources.toml"]
 design = "design_eco.json"
 patience = 4
 
@@ -39,7 +39,7 @@ reason = "both resets assert asynchronously and are released by a two-flop synch
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM views limit address and mask pins to 0.04 ns of slew, which no cell meets; the constraints hold them to 0.5 ns"
+reason = "the SRAM views limit address and mask pins to 0.04 ns of slew, the end of their tables, which no cell meets; the flow holds every SRAM address, data, mask and select input to 0.10 ns in its run-time Liberty views (make check_sram_slew_eco), and the constraints hold them to 0.5 ns"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -65,3 +65,12 @@ reason = "registers are word aligned, so the byte address bits are ignored"
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave always inserts wait states and tracks the access phase from apb_psel and its own state; the testbench's protocol monitor checks that apb_pready rises only in an access phase"
+
+# The ECO revision is a script on the base revision's routed layout, which must keep its ports, pins,
+# outline, every placed cell and the clock tree, and its met5 grid.
+[frozen]
+start = "build/flow/results/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["met5", "via4"]
+except = ["u_registers.dead_cap$_DFFE_PP0P_"]
+reason = "the ECO adds the dead_cap flop as a new sink of the control register's clock gate; no cell of the base layout is removed"

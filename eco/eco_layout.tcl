@@ -1,0 +1,813 @@
+# DESIGN
+set results $::env(ECO_RESULTS)
+define_corners slow fast
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+foreach {corner suffix} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+  read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$suffix.lib
+  foreach lib [glob $::env(VIEWS)/*.lib] { read_liberty -corner $corner $lib }
+}
+read_db $::env(BASE_DB)
+read_sdc $::env(BASE_SDC)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set flow_dir [file join [file dirname [info script]] .. flow]
+
+# Each corner is extracted with its own rules of the kit's calibre set, as sign-off extracts it.
+proc extract_corners {stem} {
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  foreach {corner rc} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
+    write_spef $stem.$corner.spef
+    read_spef -corner $corner $stem.$corner.spef
+  }
+}
+
+# TIMING BEFORE
+extract_corners $results/base
+puts "eco: timing before"
+source $flow_dir/stage_report.tcl
+
+# INCREMENTAL ROUTE
+remove_fillers
+source $flow_dir/tie_padding.tcl
+source $flow_dir/global_route_pre.tcl
+global_route -start_incremental
+
+# NAMES
+# Register names carry the suffix that synthesis gives a flop, and database names escape brackets.
+proc db_name {name} { return [string map {[ \\[ ] \\]} $name] }
+
+set registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  regsub {\$.*$} [$inst getName] "" stem
+  dict lappend registers $stem $inst
+}
+
+proc register {name} {
+  set key [db_name $name]
+  if {![dict exists $::registers $key]} { error "no register $name in the database" }
+  set found [dict get $::registers $key]
+  if {[llength $found] != 1} { error "register $name has [llength $found] flops" }
+  return [lindex $found 0]
+}
+
+proc output_net {name} { return [[[register $name] findITerm Q] getNet] }
+
+proc is_inverter {inst} {
+  return [regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  if {[is_inverter $inst]} { return 1 }
+  return [regexp {__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins $iterm }
+  }
+  return $pins
+}
+
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] || [$master isBlock]}]
+}
+
+proc is_bank_register {inst} { return [expr {[string first "g_bank\\\[" [$inst getName]] == 0}] }
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre {insts} {
+  set xs 0
+  set ys 0
+  foreach inst $insts {
+    lassign [location $inst] x y
+    incr xs $x
+    incr ys $y
+  }
+  return [list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]]
+}
+
+# Registers that the outputs of a gate reach through logic.
+proc registers_reached {start} {
+  set seen [dict create [$start getName] 1]
+  set reached {}
+  set pending [list $start]
+  while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [loads [$iterm getNet]] {
+        set sink [$load getInst]
+        if {[is_register $sink]} {
+          lappend reached $sink
+        } elseif {![dict exists $seen [$sink getName]]} {
+          dict set seen [$sink getName] 1
+          lappend pending $sink
+        }
+      }
+    }
+  }
+  return [lsort -unique $reached]
+}
+
+# EDITS
+# Every pin that changes net marks both nets, whose wires are routed again.
+set touched {}
+set created_names {}
+set patch_names {}
+set reused {}
+set removed {}
+
+proc add_created {inst} {
+  dict set ::created_names [$inst getName] 1
+  dict set ::patch_names [$inst getName] 1
+}
+
+# New cells, those of repair included
+proc created_cells {} {
+  set cells {}
+  foreach name [dict keys $::created_names] {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} { lappend cells $inst }
+  }
+  return $cells
+}
+
+# New cells and reused spares
+proc patch_cells {} {
+  set cells {}
+  foreach name [dict keys $::patch_names] {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} { lappend cells $inst }
+  }
+  return $cells
+}
+
+proc attach {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] 1
+}
+
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} { error "net $name exists already" }
+  return [odb::dbNet_create $::block $name]
+}
+
+# SPARES
+# A gate of the patch takes a spare of its kind within reach of its group's place, and a new cell
+# otherwise. A reused spare leaves its tie net, and the tie goes when it holds no spare any more.
+# The threshold logic takes no spare, because it lies in front of the update loop and the register
+# block's spares stand over 90 um from the configuration flops, which costs that path more than
+# the slack it keeps.
+set spare_reach [expr {150 * $dbu}]
+set spare_free_groups {registers}
+set spares {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[a-z0-9]+_[0-9]+$} [$inst getName]]} continue
+  dict lappend spares [[$inst getMaster] getName] $inst
+}
+
+proc take_spare {master group} {
+  if {![dict exists $::spares $master] || $group in $::spare_free_groups} { return NULL }
+  set target [dict get $::groups $group]
+  lassign $target x y
+  set best NULL
+  set best_distance $::spare_reach
+  foreach inst [dict get $::spares $master] {
+    lassign [location $inst] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance <= $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} { return NULL }
+  dict set ::spares $master [lsearch -all -inline -not -exact [dict get $::spares $master] $best]
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set tie_net [$iterm getNet]
+    dict set ::touched [$tie_net getName] 1
+    $tie_net setDoNotTouch 0
+    $iterm disconnect
+    if {[llength [loads $tie_net]]} { $tie_net setDoNotTouch 1 }
+  }
+  return $best
+}
+
+# gate KIND NAME GROUP {PIN NET ...} makes eco_NAME and returns its output net, eco_NAME_out.
+set groups {}
+set cell_group {}
+proc gate {kind name group inputs} {
+  set master [$::db findMaster sky130_fd_sc_hd__$kind]
+  if {$master eq "NULL"} { error "no cell sky130_fd_sc_hd__$kind" }
+  set target [dict get $::groups $group]
+  set inst [take_spare [$master getName] $group]
+  if {$inst ne "NULL"} {
+    lappend ::reused [list $name [$inst getName] $kind]
+    dict set ::patch_names [$inst getName] 1
+  } else {
+    set inst [odb::dbInst_create $::block $master eco_$name]
+    $inst setLocation {*}$target
+    $inst setPlacementStatus PLACED
+    add_created $inst
+    dict set ::cell_group [$inst getName] $group
+  }
+  foreach {pin net} $inputs {
+    attach [$inst findITerm $pin] $net
+  }
+  set output [new_net eco_${name}_out]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { attach $iterm $output }
+  }
+  return $output
+}
+
+# CONFIGURATION REGISTERS
+set enable [register u_registers.enable]
+set control_gate [$block findInst u_registers.u_control_gate.u_gate]
+if {$control_gate eq "NULL"} { error "no clock gate u_registers.u_control_gate.u_gate" }
+set control_clock [[$control_gate findITerm GCLK] getNet]
+if {[[$enable findITerm CLK] getNet] ne $control_clock} { error "[$enable getName] is not on the control clock gate" }
+
+set mask {}
+set threshold {}
+set anchors [list $enable]
+foreach layer {0 1 2 3 4 5 6 7} {
+  lappend mask [output_net u_registers.dead_mask\[$layer\]]
+  lappend anchors [register u_registers.dead_mask\[$layer\]]
+}
+foreach bit {0 1 2 3} {
+  lappend threshold [output_net u_registers.threshold\[$bit\]]
+  lappend anchors [register u_registers.threshold\[$bit\]]
+}
+dict set groups registers [centre $anchors]
+dict set groups control [centre [list $enable [register u_event_control.started] [register u_event_control.drained_held]]]
+set response_anchors [list [register u_registers.response_read_data\[1\]] [register u_apb.request_write]]
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13} { lappend response_anchors [register u_apb.request_address\[$bit\]] }
+dict set groups response [centre $response_anchors]
+
+# NEW FLOP
+# The flop takes the name that synthesis gave it, so that equivalence pairs it with the RTL's.
+set netlist [open $::env(ECO_NETLIST)]
+set text [read $netlist]
+close $netlist
+if {![regexp {\\(u_registers\.dead_cap\$\S*)\s} $text -> dead_cap_name]} {
+  error "no register u_registers.dead_cap in $::env(ECO_NETLIST)"
+}
+# It stands as close to the clock gate as room allows and keeps its size, because the gate's output
+# has little slew to spare at tt for a second flop.
+set dead_cap [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__sdfrtp_1] $dead_cap_name]
+$dead_cap setLocation {*}[location $control_gate]
+$dead_cap setPlacementStatus PLACED
+add_created $dead_cap
+set dead_cap_net [new_net u_registers.dead_cap]
+attach [$dead_cap findITerm Q] $dead_cap_net
+attach [$dead_cap findITerm CLK] $control_clock
+foreach pin {RESET_B SCE} {
+  attach [$dead_cap findITerm $pin] [[$enable findITerm $pin] getNet]
+}
+
+# drained = ~enable & (~started | drained_held)
+set running [gate and2b_1 running control [list A_N [output_net u_event_control.drained_held] B [output_net u_event_control.started]]]
+set drained [gate nor2_1 drained control [list A [output_net u_registers.enable] B $running]]
+set dead_cap_next [gate mux2_1 dead_cap_next control [list A0 $dead_cap_net A1 [output_net u_apb.request_write_data\[1\]] S $drained]]
+attach [$dead_cap findITerm D] $dead_cap_next
+
+# SCAN
+# The flop joins the enable flop's chain right after it. Chains run through buffers and pairs of
+# inverters.
+proc scan_inputs {net {inverted 0}} {
+  set found {}
+  foreach load [loads $net] {
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SCD" && !$inverted} {
+      lappend found $load
+    } elseif {[is_repeater $inst]} {
+      lappend found {*}[scan_inputs [driven_net $inst] [expr {$inverted ^ [is_inverter $inst]}]]
+    }
+  }
+  return $found
+}
+
+# The load of a flop's output that leads to the next flop's scan input
+proc scan_branch {net} {
+  foreach load [loads $net] {
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SCD"} { return $load }
+    if {[is_repeater $inst] && [llength [scan_inputs [driven_net $inst] [is_inverter $inst]]]} { return $load }
+  }
+  return NULL
+}
+
+proc chain_flops {chain} {
+  set bterm [$::block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL"} { error "no port scan_in\[$chain\]" }
+  set net [$bterm getNet]
+  set flops {}
+  while {1} {
+    set next [scan_inputs $net]
+    if {[llength $next] == 0} break
+    if {[llength $next] > 1} { error "scan chain $chain forks after [llength $flops] flops" }
+    set inst [[lindex $next 0] getInst]
+    lappend flops $inst
+    set net [[$inst findITerm Q] getNet]
+  }
+  return $flops
+}
+
+set enable_chain ""
+foreach chain {0 1 2 3 4 5 6} {
+  if {[lsearch -exact [chain_flops $chain] $enable] >= 0} { set enable_chain $chain }
+}
+if {$enable_chain eq ""} { error "[$enable getName] is in none of chains 0 to 6" }
+set branch [scan_branch [[$enable findITerm Q] getNet]]
+if {$branch eq "NULL"} { error "[$enable getName] ends its chain" }
+attach $branch $dead_cap_net
+attach [$dead_cap findITerm SCD] [[$enable findITerm Q] getNet]
+puts "eco: [$dead_cap getName] follows [$enable getName] in scan chain $enable_chain"
+
+# DEAD-LAYER COUNT
+# count_correction = dead_cap && dead_layers != 0 ? dead_layers - 1 : 0, with dead_layers the
+# popcount of dead_mask. Each bit of dead_layers - 1 is found from the two nibble counts a and b
+# directly, so that the correction is a few gates deep: bit 0 is set for an even count, bit 1 is
+# a1 ^ b1 ^ (a0 | b0) inverted, and bit 2 is set for a count of five or more.
+foreach pair {0 1 2 3} {
+  set low [lindex $mask [expr {2 * $pair}]]
+  set high [lindex $mask [expr {2 * $pair + 1}]]
+  set one($pair) [gate xor2_2 mask_pair${pair}_one registers [list A $low B $high]]
+  set both_n($pair) [gate nand2_2 mask_pair${pair}_both_n registers [list A $low B $high]]
+}
+foreach nibble {0 1} {
+  set a [expr {2 * $nibble}]
+  set b [expr {2 * $nibble + 1}]
+  set nibble_count($nibble,0) [gate xor2_2 mask_nibble${nibble}_bit0 registers [list A $one($a) B $one($b)]]
+  set both_once [gate xor2_2 mask_nibble${nibble}_both_once registers [list A $both_n($a) B $both_n($b)]]
+  set nibble_count_n($nibble,1) [gate a21oi_2 mask_nibble${nibble}_bit1_n registers [list A1 $one($a) A2 $one($b) B1 $both_once]]
+  set nibble_count($nibble,2) [gate nor2_2 mask_nibble${nibble}_bit2 registers [list A $both_n($a) B $both_n($b)]]
+  set first [expr {4 * $nibble}]
+  set none_low [gate nor2_2 mask_nibble${nibble}_none_low registers [list A [lindex $mask $first] B [lindex $mask [expr {$first + 1}]]]]
+  set none_high [gate nor2_2 mask_nibble${nibble}_none_high registers [list A [lindex $mask [expr {$first + 2}]] B [lindex $mask [expr {$first + 3}]]]]
+  set nibble_any($nibble) [gate nand2_2 mask_nibble${nibble}_any registers [list A $none_low B $none_high]]
+
+  # at_least(nibble,k): k or more of the nibble's layers are dead
+  set at_least($nibble,1) $nibble_any($nibble)
+  set at_least($nibble,2) [gate o211ai_2 mask_nibble${nibble}_two registers [list A1 $none_low A2 $none_high B1 $both_n($a) C1 $both_n($b)]]
+  set at_least($nibble,3) [gate o22ai_2 mask_nibble${nibble}_three registers [list A1 $both_n($a) A2 $none_high B1 $both_n($b) B2 $none_low]]
+  set at_least($nibble,4) $nibble_count($nibble,2)
+}
+set less(0) [gate xnor2_2 dead_layers_less_bit0 registers [list A $nibble_count(0,0) B $nibble_count(1,0)]]
+set odd_any [gate or2_2 dead_layers_odd_any registers [list A $nibble_count(0,0) B $nibble_count(1,0)]]
+set twos [gate xor2_2 dead_layers_twos registers [list A $nibble_count_n(0,1) B $nibble_count_n(1,1)]]
+set less(1) [gate xnor2_2 dead_layers_less_bit1 registers [list A $twos B $odd_any]]
+set twos_both [gate nor2_2 dead_layers_twos_both registers [list A $nibble_count_n(0,1) B $nibble_count_n(1,1)]]
+set four_any [gate a22o_2 dead_layers_four_any registers [list A1 $nibble_count(0,2) A2 $nibble_any(1) B1 $nibble_count(1,2) B2 $nibble_any(0)]]
+set less(2) [gate a21o_2 dead_layers_less_bit2 registers [list A1 $twos_both A2 $odd_any B1 $four_any]]
+set capped [gate o21a_2 capped registers [list A1 $nibble_any(0) A2 $nibble_any(1) B1 $dead_cap_net]]
+foreach bit {0 1 2} {
+  set correction($bit) [gate and2_2 correction_bit$bit registers [list A $less($bit) B $capped]]
+}
+
+# COUNT THRESHOLD
+# count_threshold = saturate4(threshold + count_correction). Bit 3 is set by threshold[3] or by the
+# carry out of the low three bits. The carries take the correction's enable into their generate
+# and propagate terms, one gate earlier than the sum, and alternate in polarity down the chain.
+set t0 [lindex $threshold 0]
+set t1 [lindex $threshold 1]
+set t2 [lindex $threshold 2]
+set t3 [lindex $threshold 3]
+set generate_n0 [gate nand3_2 threshold_generate0_n registers [list A $t0 B $less(0) C $capped]]
+set generate_n1 [gate nand3_2 threshold_generate1_n registers [list A $t1 B $less(1) C $capped]]
+set propagate_n1 [gate a21oi_2 threshold_propagate1_n registers [list A1 $less(1) A2 $capped B1 $t1]]
+set carry_in2 [gate o21ai_2 threshold_carry2 registers [list A1 $propagate_n1 A2 $generate_n0 B1 $generate_n1]]
+set generate2 [gate and3_2 threshold_generate2 registers [list A $t2 B $less(2) C $capped]]
+set propagate2 [gate a21o_2 threshold_propagate2 registers [list A1 $less(2) A2 $capped B1 $t2]]
+set carry_in3_n [gate a21oi_2 threshold_carry3_n registers [list A1 $propagate2 A2 $carry_in2 B1 $generate2]]
+set t3_n [gate inv_2 threshold_bit3_n registers [list A $t3]]
+set sum_n(0) [gate xnor2_2 threshold_sum_bit0_n registers [list A $t0 B $correction(0)]]
+set half1 [gate xor2_2 threshold_half1 registers [list A $t1 B $correction(1)]]
+set sum_n(1) [gate xor2_2 threshold_sum_bit1_n registers [list A $half1 B $generate_n0]]
+set half2 [gate xor2_2 threshold_half2 registers [list A $t2 B $correction(2)]]
+set sum_n(2) [gate xnor2_2 threshold_sum_bit2_n registers [list A $half2 B $carry_in2]]
+
+# OVERFLOW
+# Bits 0 to 2 are forced to 1 once threshold + count_correction reaches 15, which gives the same
+# value as saturation from 16 on. That holds when threshold[3] and dead_cap are set and at least
+# 8 - threshold[2:0] layers are dead, so threshold[2:0] selects a bit of the dead-layer
+# thermometer, and the sum's carries stay off the path into the banks' compare of bit 0.
+# fewer(k): fewer than k layers are dead
+set fewer(1) [gate nor2_2 dead_layers_none registers [list A $at_least(0,1) B $at_least(1,1)]]
+set fewer(2) [gate a211oi_2 dead_layers_fewer2 registers [list A1 $at_least(0,1) A2 $at_least(1,1) B1 $at_least(0,2) C1 $at_least(1,2)]]
+set fewer3_pairs [gate a22oi_2 dead_layers_fewer3_pairs registers [list A1 $at_least(0,1) A2 $at_least(1,2) B1 $at_least(0,2) B2 $at_least(1,1)]]
+set fewer3_single [gate nor2_2 dead_layers_fewer3_single registers [list A $at_least(0,3) B $at_least(1,3)]]
+set fewer(3) [gate and2_2 dead_layers_fewer3 registers [list A $fewer3_pairs B $fewer3_single]]
+set fewer4_pairs [gate a22oi_2 dead_layers_fewer4_pairs registers [list A1 $at_least(0,1) A2 $at_least(1,3) B1 $at_least(0,2) B2 $at_least(1,2)]]
+set fewer4_pair [gate nand2_2 dead_layers_fewer4_pair registers [list A $at_least(0,3) B $at_least(1,1)]]
+set fewer4_single [gate nor2_2 dead_layers_fewer4_single registers [list A $at_least(0,4) B $at_least(1,4)]]
+set fewer(4) [gate and3_2 dead_layers_fewer4 registers [list A $fewer4_pairs B $fewer4_pair C $fewer4_single]]
+set fewer5_low [gate a22oi_2 dead_layers_fewer5_low registers [list A1 $at_least(0,1) A2 $at_least(1,4) B1 $at_least(0,2) B2 $at_least(1,3)]]
+set fewer5_high [gate a22oi_2 dead_layers_fewer5_high registers [list A1 $at_least(0,3) A2 $at_least(1,2) B1 $at_least(0,4) B2 $at_least(1,1)]]
+set fewer(5) [gate and2_2 dead_layers_fewer5 registers [list A $fewer5_low B $fewer5_high]]
+set fewer6_pairs [gate a22oi_2 dead_layers_fewer6_pairs registers [list A1 $at_least(0,2) A2 $at_least(1,4) B1 $at_least(0,3) B2 $at_least(1,3)]]
+set fewer6_pair [gate nand2_2 dead_layers_fewer6_pair registers [list A $at_least(0,4) B $at_least(1,2)]]
+set fewer(6) [gate and2_2 dead_layers_fewer6 registers [list A $fewer6_pairs B $fewer6_pair]]
+set fewer(7) [gate a22oi_2 dead_layers_fewer7 registers [list A1 $at_least(0,3) A2 $at_least(1,4) B1 $at_least(0,4) B2 $at_least(1,3)]]
+set fewer(8) [gate nand2_2 dead_layers_fewer8 registers [list A $at_least(0,4) B $at_least(1,4)]]
+
+# The selection is a product of (unselected | fewer) terms. The select is decoded from
+# configuration registers, which hold still.
+set overflow_enable [gate and2_1 overflow_enable registers [list A $t3 B $dead_cap_net]]
+set select_bits [list $t0 $t1 $t2]
+foreach bit {0 1 2} {
+  lappend select_bits [gate inv_1 overflow_select_bit${bit}_n registers [list A [lindex $select_bits $bit]]]
+}
+foreach value {0 1 2 3 4 5 6 7} {
+  set pins [list A $overflow_enable]
+  foreach bit {0 1 2} pin {B C D} {
+    lappend pins $pin [lindex $select_bits [expr {($value >> $bit) & 1 ? $bit : $bit + 3}]]
+  }
+  set unselected($value) [gate nand4_1 overflow_unselected$value registers $pins]
+}
+foreach pair {0 1 2 3} {
+  set low [expr {2 * $pair}]
+  set high [expr {$low + 1}]
+  set kept($pair) [gate o22a_2 overflow_kept$pair registers [list A1 $unselected($low) A2 $fewer([expr {8 - $low}]) \
+    B1 $unselected($high) B2 $fewer([expr {8 - $high}])]]
+}
+set overflow_n [gate and4_2 overflow_n registers [list A $kept(0) B $kept(1) C $kept(2) D $kept(3)]]
+
+# Each bit is made in the polarity that the re-driven pin expects.
+proc count_threshold {bit inverted} {
+  set key $bit,$inverted
+  if {[info exists ::count_threshold_net($key)]} { return $::count_threshold_net($key) }
+  set name count_threshold_bit$bit[expr {$inverted ? "_n" : ""}]
+  if {$bit == 3} {
+    set net [gate [expr {$inverted ? "and2_2" : "nand2_2"}] $name registers [list A $::t3_n B $::carry_in3_n]]
+  } else {
+    set net [gate [expr {$inverted ? "and2_2" : "nand2_2"}] $name registers [list A $::overflow_n B $::sum_n($bit)]]
+  }
+  set ::count_threshold_net($key) $net
+  return $net
+}
+
+# BANK SINKS OF THE THRESHOLD
+# Each threshold flop fans out through repeaters to the read-back multiplexer, its scan successor
+# and the four banks. Every subtree whose sinks reach only bank registers is driven from the count
+# threshold, in the polarity that the inverters above it give.
+proc sink_class {iterm} {
+  set inst [$iterm getInst]
+  if {[is_register $inst]} {
+    set pin [[$iterm getMTerm] getName]
+    return [expr {[is_bank_register $inst] && $pin ni {SCD SCE} ? "bank" : "other"}]
+  }
+  if {[is_repeater $inst]} {
+    set classes {}
+    foreach load [loads [driven_net $inst]] { lappend classes [sink_class $load] }
+    set classes [lsort -unique $classes]
+    if {[llength $classes] == 0} { return other }
+    return [expr {[llength $classes] == 1 ? [lindex $classes 0] : "mixed"}]
+  }
+  set bank 0
+  set other 0
+  foreach register [registers_reached $inst] {
+    if {[is_bank_register $register]} { incr bank } else { incr other }
+  }
+  if {$bank && $other} { error "[$inst getName] reaches bank and other registers from the threshold" }
+  return [expr {$bank ? "bank" : "other"}]
+}
+
+set redriven {}
+proc redrive {net bit inverted} {
+  foreach load [loads $net] {
+    if {[dict exists $::patch_names [[$load getInst] getName]]} continue
+    set class [sink_class $load]
+    if {$class eq "bank"} {
+      attach $load [count_threshold $bit $inverted]
+      lappend ::redriven "[[$load getInst] getName]/[[$load getMTerm] getName][expr {$inverted ? " (inverted)" : ""}]"
+    } elseif {$class eq "mixed"} {
+      set inst [$load getInst]
+      redrive [driven_net $inst] $bit [expr {[is_inverter $inst] ? !$inverted : $inverted}]
+    }
+  }
+}
+
+foreach bit {0 1 2 3} {
+  set before [llength $redriven]
+  redrive [lindex $threshold $bit] $bit 0
+  if {[llength $redriven] == $before} { error "no bank sink found for threshold\[$bit\]" }
+}
+foreach pin $redriven { puts "eco: count threshold drives $pin" }
+
+# CTRL READ
+# The response takes dead_cap at bit 1 for a CTRL read that is not an index read's completion:
+# request_address == 1, request_write low and not (index_pending && index_wait == 2).
+set address {}
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13} { lappend address [output_net u_apb.request_address\[$bit\]] }
+set index_done [gate and3b_1 index_done response [list A_N [output_net u_registers.index_wait\[0\]] \
+  B [output_net u_registers.index_wait\[1\]] C [output_net u_registers.index_pending]]]
+set address_low [gate nor4_1 ctrl_address_low response [list A [lindex $address 1] B [lindex $address 2] C [lindex $address 3] D [lindex $address 4]]]
+set address_middle [gate nor4_1 ctrl_address_middle response [list A [lindex $address 5] B [lindex $address 6] C [lindex $address 7] D [lindex $address 8]]]
+set address_high [gate nor4_1 ctrl_address_high response [list A [lindex $address 9] B [lindex $address 10] C [lindex $address 11] D [lindex $address 12]]]
+set ctrl_rest [gate nor3_1 ctrl_read_rest response [list A [lindex $address 13] B [output_net u_apb.request_write] C $index_done]]
+set ctrl_upper [gate and4_1 ctrl_read_upper response [list A $address_low B $address_middle C $address_high D $ctrl_rest]]
+set ctrl_bit1 [gate and3_1 ctrl_read_bit1 response [list A $ctrl_upper B [lindex $address 0] C $dead_cap_net]]
+set response [register u_registers.response_read_data\[1\]]
+set response_next [gate or2_1 response_bit1 response [list A [[$response findITerm D] getNet] B $ctrl_bit1]]
+attach [$response findITerm D] $response_next
+
+# ROAD COUNTS
+# The count field of a road queue entry lies above its local pattern, flags and slots. Each bank
+# takes the correction off new_count ahead of the entries' count D pins.
+set count_low [expr {7 + 8 + 3 * 8}]
+set bank_correction {}
+foreach bit {0 1 2} {
+  lappend bank_correction [gate buf_4 correction_bank_bit$bit registers [list A $correction($bit)]]
+}
+foreach bank {0 1 2 3} {
+  set count_pins {}
+  set count_flops {}
+  set pattern [format {^g_bank\\\[%d\\\]\.u_bank\.g_road\\\[[01]\\\]\.u_road_queue\.g_entry\\\[[0-9]+\\\]\.stored\\\[([0-9]+)\\\]$} $bank]
+  dict for {stem insts} $registers {
+    if {![regexp $pattern $stem -> index]} continue
+    set bit [expr {$index - $count_low}]
+    if {$bit < 0 || $bit > 3} continue
+    set flop [lindex $insts 0]
+    dict lappend count_pins $bit [$flop findITerm D]
+    lappend count_flops $flop
+  }
+  if {[llength $count_flops] != 32} { error "bank $bank has [llength $count_flops] road count flops, not 32" }
+  dict set groups bank$bank [centre $count_flops]
+
+  # new_count is the net that drives most of the bit's D pins.
+  foreach bit {0 1 2 3} {
+    set nets {}
+    foreach pin [dict get $count_pins $bit] { dict incr nets [[$pin getNet] getName] }
+    set name [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 [dict get $nets]]] 0]
+    set count($bit) [$block findNet $name]
+  }
+
+  # count - correction, borrowing upward
+  set group bank$bank
+  set prefix bank${bank}_count
+  lassign $bank_correction c0 c1 c2
+  set difference(0) [gate xor2_4 ${prefix}_bit0 $group [list A $count(0) B $c0]]
+  set borrow1 [gate and2b_1 ${prefix}_borrow1 $group [list A_N $count(0) B $c0]]
+  set half1 [gate xor2_1 ${prefix}_half1 $group [list A $c1 B $borrow1]]
+  set difference(1) [gate xor2_4 ${prefix}_bit1 $group [list A $count(1) B $half1]]
+  set both1 [gate and2_1 ${prefix}_both1 $group [list A $c1 B $borrow1]]
+  set either1 [gate or2_1 ${prefix}_either1 $group [list A $c1 B $borrow1]]
+  set borrow2 [gate mux2_1 ${prefix}_borrow2 $group [list A0 $either1 A1 $both1 S $count(1)]]
+  set half2 [gate xor2_1 ${prefix}_half2 $group [list A $c2 B $borrow2]]
+  set difference(2) [gate xor2_4 ${prefix}_bit2 $group [list A $count(2) B $half2]]
+  set both2 [gate and2_1 ${prefix}_both2 $group [list A $c2 B $borrow2]]
+  set either2 [gate or2_1 ${prefix}_either2 $group [list A $c2 B $borrow2]]
+  set borrow3 [gate mux2_1 ${prefix}_borrow3 $group [list A0 $either2 A1 $both2 S $count(2)]]
+  set difference(3) [gate xor2_4 ${prefix}_bit3 $group [list A $count(3) B $borrow3]]
+  foreach bit {0 1 2 3} {
+    foreach pin [dict get $count_pins $bit] { attach $pin $difference($bit) }
+  }
+}
+
+# DEAD GATES
+# Gates whose outputs lost every load go, and so on up their inputs. Spare ties go with their last
+# spare. Registers and gates that were open before the patch stay.
+set candidates [dict keys $touched]
+while {[llength $candidates]} {
+  set name [lindex $candidates 0]
+  set candidates [lrange $candidates 1 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [loads $net]] || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[is_register $inst]} continue
+  if {[$inst isDoNotTouch] && ![string match spare_*_tie_* [$inst getName]]} continue
+  set busy 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [loads [$iterm getNet]]]} { set busy 1 }
+  }
+  if {$busy} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend candidates [[$iterm getNet] getName]
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+  lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
+  }
+  odb::dbInst_destroy $inst
+  foreach output $outputs { odb::dbNet_destroy $output }
+}
+global_connect
+
+# PLACEMENT
+# The new gates start where the pins that they connect to lie, found by moving each gate to the
+# mean place of its nets a number of times. A net that joins another group counts for nothing,
+# so that the long correction nets leave the banks' gates by their banks.
+proc spread_patch {} {
+  set positions {}
+  dict for {name group} $::cell_group {
+    dict set positions $name [location [$::block findInst $name]]
+  }
+  for {set pass 0} {$pass < 40} {incr pass} {
+    dict for {name group} $::cell_group {
+      set inst [$::block findInst $name]
+      set sum_x 0.0
+      set sum_y 0.0
+      set nets 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+        if {[llength $others] == 0 || [llength $others] > 20} continue
+        set net_x 0.0
+        set net_y 0.0
+        set foreign 0
+        foreach other $others {
+          set other_name [[$other getInst] getName]
+          if {[dict exists $::cell_group $other_name]} {
+            if {[dict get $::cell_group $other_name] ne $group} { set foreign 1 }
+            lassign [dict get $positions $other_name] x y
+          } else {
+            lassign [location [$other getInst]] x y
+          }
+          set net_x [expr {$net_x + $x}]
+          set net_y [expr {$net_y + $y}]
+        }
+        if {$foreign} continue
+        set sum_x [expr {$sum_x + $net_x / [llength $others]}]
+        set sum_y [expr {$sum_y + $net_y / [llength $others]}]
+        incr nets
+      }
+      if {$nets} { dict set positions $name [list [expr {round($sum_x / $nets)}] [expr {round($sum_y / $nets)}]] }
+    }
+  }
+  dict for {name position} $positions {
+    set inst [$::block findInst $name]
+    set master [$inst getMaster]
+    $inst setLocation [expr {[lindex $position 0] - [$master getWidth] / 2}] [expr {[lindex $position 1] - [$master getHeight] / 2}]
+  }
+}
+
+# Only the new cells move: every other cell is locked around legalization and set free after it.
+proc place_new_cells {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::created_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+spread_patch
+place_new_cells
+
+# REPAIR
+# Repair may buffer and size the patch alone: every other cell and net is held as it is.
+proc repair_patch {timing} {
+  set held_insts {}
+  foreach inst [$::block getInsts] {
+    if {(![dict exists $::patch_names [$inst getName]] || $inst eq $::dead_cap) && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
+  }
+  # The new flop's clock, reset and scan enable nets belong to the frozen trees.
+  set patch_nets [dict create]
+  foreach inst [patch_cells] {
+    if {$inst eq $::dead_cap} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+        dict set patch_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set held_nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $patch_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  set before [dict create]
+  foreach inst [$::block getInsts] { dict set before [$inst getName] 1 }
+  # Slew and load keep a tenth of their limits in hand for sign-off's own extraction.
+  repair_design -slew_margin 10 -cap_margin 10
+  if {$timing} {
+    repair_timing -setup -skip_pin_swap -setup_margin $::setup_margin
+    repair_timing -hold
+  }
+  foreach inst [$::block getInsts] {
+    if {![dict exists $before [$inst getName]]} { add_created $inst }
+  }
+  foreach inst $held_insts { $inst setDoNotTouch 0 }
+  foreach net $held_nets { $net setDoNotTouch 0 }
+  place_new_cells
+}
+
+# ROUTING
+# The wires of every net of the patch and of every net that lost or gained a pin are routed anew.
+proc route_patch {} {
+  foreach inst [patch_cells] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set ::touched [[$iterm getNet] getName] 1 }
+    }
+  }
+  set rerouted 0
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets to route"
+  global_route -end_incremental
+  detailed_route -output_drc $::results/eco_route_drc.rpt
+  set rounds 0
+  while {[set antennas [check_antennas]] > 0 && $rounds < 3} {
+    puts "eco: $antennas antenna violations after routing"
+    repair_antennas
+    detailed_route -output_drc $::results/eco_route_drc.rpt
+    incr rounds
+  }
+  set report [open $::results/eco_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  puts "eco: route violations $violations, antenna violations $antennas after $rounds antenna repairs"
+}
+
+# Slew and load are repaired first on placement estimates, which time the patch too early for
+# timing repair. Each later round repairs the patch on extracted wires while it keeps less setup
+# slack than the margin, misses hold or breaks a slew or load limit, and routes it again.
+set setup_margin 0.3   ;# ns
+proc limit_violations {} { return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] }
+estimate_parasitics -placement
+repair_patch 0
+route_patch
+extract_corners $results/eco
+set round 1
+while {([worst_slack -max -scene slow] < $setup_margin || [worst_slack -min -scene fast] < 0 || [limit_violations]) && $round < 4} {
+  puts [format "eco: round %d ends at setup %.3f, hold %.3f, %d slew and load violations" $round \
+    [worst_slack -max -scene slow] [worst_slack -min -scene fast] [limit_violations]]
+  global_route -start_incremental
+  repair_patch 1
+  route_patch
+  extract_corners $results/eco
+  incr round
+}
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+foreach inst [created_cells] {
+  if {[[$inst findITerm VPWR] getNet] eq "NULL" || [[$inst findITerm VGND] getNet] eq "NULL"} {
+    error "[$inst getName] has no supply"
+  }
+}
+
+# TIMING AFTER
+extract_corners $results/eco
+puts "eco: timing after"
+source $flow_dir/stage_report.tcl
+puts "eco: [limit_violations] slew and load violations"
+
+# RESULTS
+foreach inst [created_cells] { puts "eco: added [$inst getName] [[$inst getMaster] getName]" }
+foreach entry $reused { puts "eco: reused [lindex $entry 1] sky130_fd_sc_hd__[lindex $entry 2] as [lindex $entry 0]" }
+foreach entry $removed { puts "eco: removed [lindex $entry 0] [lindex $entry 1]" }
+puts "eco: [llength [created_cells]] cells added, [llength $reused] spares reused, [llength $removed] cells removed"
+foreach chain {0 1 2 3 4 5 6 7} { puts "scan: chain $chain holds [llength [chain_flops $chain]] flops" }
+
+write_db $results/6_1_fill.odb
+write_sdc $results/6_1_fill.sdc
+file copy -force $results/6_1_fill.sdc $results/5_route.sdc
+write_def $results/6_1_fill.def
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8} $results/6_1_fill.v
