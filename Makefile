@@ -321,12 +321,16 @@ ci:
 	function_job=$$!; \
 	$(MAKE) --no-print-directory place > $(CI)/place.log 2>&1; report place $$?; \
 	for target in check_floorplan check_floorplan_selftest check_place_selftest check_equivalence \
-		check_scan_shift check_scan_shift_selftest check_four_state check_four_state_selftest; do \
+		check_scan_shift check_scan_shift_selftest check_four_state check_four_state_selftest \
+		eco_source eco_compare eco_compare_selftest; do \
 		$(MAKE) --no-print-directory $$target > $(CI)/$$target.log 2>&1; report $$target $$?; done; \
+	signoff run signoff/eland_prf_eco.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_eco -j 4 \
+		> $(CI)/signoff_eco_function.log 2>&1 & eco_function_job=$$!; \
 	signoff run signoff/eland_prf.toml --early $(PLACED_DEF_EARLY) --out $(BUILD)/signoff/early -j 8 \
 		> $(CI)/signoff_early.log 2>&1; report signoff_early $$?; \
 	wait $$function_job; report signoff_function $$?; \
-	grep -hE "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(CI)/signoff_function.log $(CI)/signoff_early.log; \
+	wait $$eco_function_job; report signoff_eco_function $$?; \
+	grep -hE "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(CI)/signoff_function.log $(CI)/signoff_eco_function.log $(CI)/signoff_early.log; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # SIMULATION CHECKS
@@ -426,25 +430,39 @@ check_four_state_selftest:
 	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
 
 # SIGN-OFF
-# Rebuilds the layout from the RTL, runs the sign-off command and then the project's own checks on the
-# final design. Every step runs, and the last line counts them.
+# Rebuilds both revisions from the RTL to GDS, runs the sign-off command on each configuration and
+# then the project's own checks on each revision's final design and views. Every step runs, one line
+# gives each revision's verdict, and the last line counts the steps. SIGNOFF_ARGS=--record writes
+# the runs' figures to runs/signoff.csv.
 FINAL_NETLIST := $(RESULTS)/6_final.v
-SIGNOFF_OUT := $(BUILD)/signoff/eland_prf
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 10
+SIGNOFF_CHECKS_base := check_floorplan check_clock check_sram_slew check_scan_shift check_four_state handoff
+SIGNOFF_CHECKS_eco := check_eco_changes check_equivalence_eco check_clock_eco check_sram_slew_eco check_scan_shift_eco \
+	check_four_state_eco handoff_eco
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; \
 	report() { if [ $$2 -eq 0 ]; then echo "PASS $$1"; passed=$$((passed + 1)); \
-		else tail -20 $(SIGNOFF_LOGS)/$$1.log; echo "FAIL $$1"; failed=$$((failed + 1)); fi; }; \
-	$(MAKE) --no-print-directory layout > $(SIGNOFF_LOGS)/layout.log 2>&1; report layout $$?; \
-	signoff run signoff/eland_prf.toml -j 10 > $(SIGNOFF_LOGS)/signoff.log 2>&1; status=$$?; \
-	grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(SIGNOFF_LOGS)/signoff.log; \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff.log; report signoff $$?; \
-	for target in check_floorplan check_clock check_sram_slew; do \
-		$(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; report $$target $$?; done; \
-	for target in check_scan_shift check_four_state; do \
-		$(MAKE) --no-print-directory $$target NETLIST=$(FINAL_NETLIST) > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
-		report $$target $$?; done; \
+		else tail -20 $(SIGNOFF_LOGS)/$$1.log; echo "FAIL $$1"; failed=$$((failed + 1)); \
+		eval "failed_$$3=1"; fi; }; \
+	failed_base=0; failed_eco=0; \
+	$(MAKE) --no-print-directory layout > $(SIGNOFF_LOGS)/layout.log 2>&1; report layout $$? base; \
+	$(MAKE) --no-print-directory eco_layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1; report eco_layout $$? eco; \
+	for revision in base eco; do \
+		config=signoff/eland_prf.toml; [ $$revision = eco ] && config=signoff/eland_prf_eco.toml; \
+		signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_$$revision.log 2>&1; \
+		grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(SIGNOFF_LOGS)/signoff_$$revision.log; \
+		grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff_$$revision.log; report signoff_$$revision $$? $$revision; \
+		checks="$(SIGNOFF_CHECKS_base)"; [ $$revision = eco ] && checks="$(SIGNOFF_CHECKS_eco)"; \
+		for target in $$checks; do \
+			$(MAKE) --no-print-directory $$target NETLIST=$(FINAL_NETLIST) > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
+			report $$target $$? $$revision; done; \
+	done; \
+	for revision in base eco; do \
+		if eval "[ \$$failed_$$revision -eq 0 ]"; then echo "PASS revision $$revision: sign-off and own checks"; \
+		else echo "FAIL revision $$revision: see the lines above"; fi; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # HAND-OFF VIEWS
