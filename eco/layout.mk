@@ -70,6 +70,8 @@ $(ECO_FINAL_GDS): $(STAMPS)/eco_gds.sha
 		$(call layout_script,flow/stage_report.tcl) > $(ECO_REPORTS)/6_final.stage.rpt 2>&1 \
 		|| { tail -20 $(ECO_REPORTS)/6_final.stage.rpt; exit 1; }; \
 	grep -E "^(setup|hold|cells|utilization) " $(ECO_REPORTS)/6_final.stage.rpt
+	DEF_IN=$(ECO_FINAL_DEF) VIEWS=$(VIEWS) IMAGE=$(ECO)/eland_prf_eco_layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/layout_image.tcl > $(ECO_FLOW)/logs/layout_image.log 2>&1
 
 # CHECKS
 check_eco_changes: $(ECO_FINAL_GDS)

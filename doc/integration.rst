@@ -1,0 +1,118 @@
+==============================
+Eland-PRF integration notes
+==============================
+
+Eland-PRF is one flat hardened block of 2699.74 x 1808.80 um with eight SRAMs, routed on met1 to met4,
+with its supply straps on met5. Four copies go on the chip, one per detector sector. Two revisions ship
+with the same outline, pins, grid and clock tree: the base revision and the ECO revision, which adds
+``CTRL.dead_cap``. The ports, word formats and the register map of both are in the Eland-PRF interface.
+These notes give what the chip needs around the block.
+
+Clocks
+======
+
+=======  ==========  ===================================================  ==============================
+clock    period      enters                                               insertion delay at ss
+=======  ==========  ===================================================  ==============================
+clk      13.333 ns   south edge, about 1495 um from the west die edge,    3.37 ns mean, at most 3.5 ns
+                     into a clkbuf_16 at the pin
+pclk     40 ns       south edge, beside clk                               1.44 ns mean
+=======  ==========  ===================================================  ==============================
+
+The two clocks are asynchronous, and every crossing between them is inside the block. In the scan
+shift mode both run at 40 ns. The chip's clock tree must deliver ``clk`` to the block's pin balanced
+with the other engines and the distributor, with the block's own insertion of 3.37 ns (mean at ss,
+1.85 ns at tt and 1.23 ns at ff) counted from the pin. The timing views carry that latency.
+
+Resets
+======
+
+``rst_n`` (core) and ``presetn`` (APB) are active low, asynchronous to assert and released inside the
+block through a two-flop synchronizer of their own clock. Each must be held low for at least 120 ns,
+alone or together, and either may be released first. ``test_mode`` bypasses both synchronizers and must
+be 0 in use. INDEX memory contents survive both resets and are undefined after power-up.
+
+Ports and budgets
+=================
+
+=====  =================================================  =====  ==================================
+side   ports                                              pins   budget outside the block
+=====  =================================================  =====  ==================================
+west   hit0 to hit3, lane 0 to the north                  136    5.3 ns in and out of 13.333 ns
+east   road_valid, road_data, road_ready                  66     6.7 ns in and out of 13.333 ns
+south  APB, scan and test, clk, pclk, rst_n, presetn      107    APB 16 ns in and out of 40 ns
+=====  =================================================  =====  ==================================
+
+Every input is timed as driven by sky130_fd_sc_hd__buf_2 and every output as driving 15 fF. All other
+ports, and every port in the scan shift mode, have 40% of the period outside. The block's outputs come
+from flops, and ``road_ready`` reaches only the output skid buffer.
+
+Supplies
+========
+
+The block has one supply pair, VDD and VSS at 1.80 V (1.60 V at ss). Its abstract gives them as pins on
+the block's met5 straps: 65 VDD and 66 VSS straps of 1.6 um, alternating at 13.6 um (27.2 um per rail),
+running east to west from x = 10.12 um to x = 2689.62 um. VSS straps lie at y = 24.48 + 27.2 k um
+(k = 0 to 65) and VDD straps at y = 38.08 + 27.2 k um (k = 0 to 64), at the centre of each strap. The
+chip's met5 grid must join each strap at its west and east end, since met5 is otherwise the block's own
+over its whole area. met1 to met4 are blocked over the block in the abstract, and met5 has no
+obstruction besides the straps.
+
+The block's static drop, fed at those strap ends, is 0.27% of 1.80 V (4.79 mV) at the workload's
+101.2 mW, in both revisions. It takes each SRAM at its Liberty figure of about 2.9 mW plus 6 mW, because the kit gives only
+a typical view without a full power model. The drop of the chip grid up to the strap ends comes on top.
+
+Scan
+====
+
+Full scan uses eight chains, from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Chains 0 to 6
+hold the clk flops and chain 7 the pclk flops, so that no chain crosses between clocks. ``scan_en`` is
+also the test enable of every clock gate, so gated flops shift.
+
+=========  =======================================  =======================================
+chain      base revision                            ECO revision
+=========  =======================================  =======================================
+0          1206 flops                               1206
+1          1206                                     1207, with dead_cap after enable
+2, 3       1206 each                                1206 each
+4          1205                                     1205
+5          1206                                     1206
+6          1205                                     1205
+7          89 (pclk)                                89 (pclk)
+=========  =======================================  =======================================
+
+In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns. In use both are 0.
+
+Revisions
+=========
+
+The base revision counts every dead layer toward the threshold, ``popcount(flags | DEAD_MASK)``. The ECO
+revision counts at most one when ``CTRL.dead_cap`` (bit 1) is set, ``popcount(flags & ~DEAD_MASK) +
+(DEAD_MASK != 0)``, and behaves as the base revision with the bit at 0. Software selects the ECO count by
+writing CTRL with bit 1 set while the block is drained. The base revision ignores that bit and reads it
+as 0, and ID is the same in both, so software tells the revisions apart by writing bit 1 while drained
+and reading CTRL back.
+
+Views
+=====
+
+``make handoff`` writes the base revision's views to ``build/handoff/base/`` and ``make handoff_eco`` the
+ECO revision's to ``build/handoff/eco/``. Each set is read back by its check.
+
+=============================  ================================================================
+file                           contents
+=============================  ================================================================
+eland_prf.gds                  layout with the SRAMs merged in
+eland_prf.lef                  abstract: signal pins as placed, supply pins on the met5 straps
+eland_prf_CORNER.lib           timing model for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+                               each written with its corner alone loaded
+eland_prf.v                    netlist without fill, decap and taps
+eland_prf.power.v              netlist of every cell with supplies, for LVS
+eland_prf_CORNER.spef          parasitics for each corner, from the kit's extraction rules
+eland_prf_func.sdc             constraints of the functional mode
+eland_prf_shift.sdc            constraints of the scan shift mode
+=============================  ================================================================
+
+The timing models leave out the ports' driving cells, so the chip's own drivers count once. Timing
+through the SRAMs, their power and the drop rest on the kit's typical-only SRAM views and are estimates
+at ss and ff, with 10% more derate on the macros.
