@@ -19,7 +19,10 @@ commit   stage reached     WNS ns   TNS ns   hold ns  overflow  DRC    area um2 
 7af7fa3  global route      +0.556   0.000    +0.150   0         --     --           closure.rst
 7af7fa3  detailed route    +0.590   0.000    +0.099   0         0      447,848      closure.rst
 7af7fa3  sign-off          +0.522   0.000    +0.118   0         0      447,848      closure.rst
+cc18fb3  ECO, routed       +0.304   0.000    +0.099   0         0      449,819      eco.rst
+cc18fb3  ECO, sign-off     +0.489   0.000    +0.118   0         0      449,819      eco.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
-Hold is not judged before the clock tree, and the overflow and DRC counts come with routing.
+Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO
+rows are the ECO revision's layout, made on the base layout of commit 7af7fa3.
 The cell counts of the first synthesis at both bank counts are in bank_count.rst.
