@@ -21,8 +21,12 @@ commit   stage reached     WNS ns   TNS ns   hold ns  overflow  DRC    area um2 
 7af7fa3  sign-off          +0.522   0.000    +0.118   0         0      447,848      closure.rst
 cc18fb3  ECO, routed       +0.304   0.000    +0.099   0         0      449,819      eco.rst
 cc18fb3  ECO, sign-off     +0.489   0.000    +0.118   0         0      449,819      eco.rst
+b2233ae  release, base     +0.522   0.000    +0.118   0         0      447,848      signoff_release.rst
+b2233ae  release, ECO      +0.489   0.000    +0.118   0         0      449,819      signoff_release.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO
-rows are the ECO revision's layout, made on the base layout of commit 7af7fa3.
+rows are the ECO revision's layout, made on the base layout of commit 7af7fa3. The release rows are the
+sign-off runs of both revisions rebuilt from a clean checkout by ``make signoff``, which gave the
+same figures.
 The cell counts of the first synthesis at both bank counts are in bank_count.rst.

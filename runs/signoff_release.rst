@@ -1,0 +1,97 @@
+Release run
+===========
+
+Commit b2233ae was cloned into an empty folder, with an empty ``build/``, and one command rebuilt
+both revisions from the RTL to GDS and judged them::
+
+  make signoff SIGNOFF_ARGS=--record
+
+It took 37 minutes (12:13 to 12:50 UTC): the base layout, the ECO layout on the base layout's routed
+database, the whole sign-off run of ``signoff/eland_prf.toml`` and of ``signoff/eland_prf_eco.toml``
+(both modes, ss, tt and ff, 10 cores each, one after the other), and the project's own checks on each
+revision's final netlist and views. All 17 steps passed. Its whole output is in
+``signoff_excerpts/make_signoff_release.txt``; the last lines are::
+
+  PASS signoff_eco
+  PASS check_eco_changes
+  PASS check_equivalence_eco
+  PASS check_clock_eco
+  PASS check_sram_slew_eco
+  PASS check_scan_shift_eco
+  PASS check_four_state_eco
+  PASS handoff_eco
+  PASS revision base: sign-off and own checks
+  PASS revision eco: sign-off and own checks
+  17 passed, 0 failed
+
+The recorded figures are committed in ``runs/signoff.csv`` (rows ``eland_prf`` and
+``eland_prf_eco``). The base revision's figures are those of the closure run (runs/closure.rst) and
+the ECO revision's those of the ECO run (runs/eco.rst), to the last digit: the rebuild from a clean
+checkout gave the same layouts. The routed pictures drawn by this run have the same pixels as
+``eland_prf_routed.png`` and ``eland_prf_eco_routed.png``.
+
+Release bars
+------------
+
+Then, in the same checkout and on the same build, each configuration was run once more with the
+release bars, 7 cores each, side by side::
+
+  signoff run signoff/eland_prf.toml --release -j 7 --out build/signoff/release_base
+  signoff run signoff/eland_prf_eco.toml --release -j 7 --out build/signoff/release_eco
+
+Both ended ``SIGNOFF PASS``, with the ``record`` check now comparing the run against the recorded
+figures (19 of 19 items in each). Their whole output, with every note, is in
+``signoff_excerpts/eland_prf_release.txt`` and ``signoff_excerpts/eland_prf_eco_release.txt``::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS eland_prf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  PASS  frozen       9 of 9 items passed, 182 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS eland_prf_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Figures
+-------
+
+======================================  ==================  ==================  ==================
+figure                                  base revision       ECO revision        source
+======================================  ==================  ==================  ==================
+setup slack, func, ss                   +0.522 ns           +0.489 ns           sign-off
+hold slack, worst corner (ff)           +0.118 ns           +0.118 ns           sign-off
+clock insertion at ss, worst / mean     3.434 / 3.370 ns    3.433 / 3.371 ns    check_clock, clocks
+clock skew at ss                        0.321 ns            0.321 ns            check_clock, sign-off
+port skew, clk at ss                    0.175 ns            0.176 ns            sign-off (clocks)
+clock slew at tt                        103 ps              106 ps              sign-off (clocks)
+worst SRAM input slew, ss / ff          0.069 / 0.031 ns    0.069 / 0.031 ns    check_sram_slew
+static drop per rail                    0.27% (4.79 mV)     0.27% (4.79 mV)     sign-off (ir)
+cells at synthesis                      25,347              25,291              sign-off (size)
+cells after routing                     38,884              39,097              sign-off (placement)
+cell area after routing                 447,848 um2         449,819 um2         sign-off
+power, sign-off's power corner          101.2 mW            101.2 mW            sign-off (power)
+cells added, removed, resized, moved    --                  213, 0, 0, 0        check_eco_changes
+scan chains                             7 x 1205-1206, 89   chain 1 at 1207     check_scan_shift
+======================================  ==================  ==================  ==================
+
+The mean insertion is the mean over the flops at the ports, as the sign-off ``clocks`` check gives
+it; the worst is over every flop, from ``make check_clock``.
+
+What the sign-off runs left out
+-------------------------------
+
+The release runs' notes name what they did not judge. None of it failed; each stands as a limit of
+what the runs show:
+
+- The SRAMs are black boxes to DRC and LVS, and their timing, power and drop rest on typical-only
+  views, so paths through them are estimates.
+- DRC did not check density.
+- The 168 listed SRAM pins are held to the constraints' slew limit in place of their own; the
+  0.10 ns limit on them is held by the project's ``check_sram_slew`` only.
+- The equivalence and RTL checks compare with ``scan_en`` and ``test_mode`` at 0 and leave the
+  ``scan_out`` outputs out; the scan chains are judged by ``check_scan_shift``.
+- The crossings check judges structure only, and searched the functional mode only.
+- Power comes from a run without cell delays, so glitch power is left out.
+- The router's checker skips some enclosure rules of the technology LEF, and nets with a non-default
+  rule were held to the LEF's spacing.
+- Two mutants survive in both revisions (survivors 2 and 9), as listed in the README.
+
+Nothing failed on the way in this run.
