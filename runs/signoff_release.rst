@@ -25,9 +25,12 @@ revision's final netlist and views. All 17 steps passed. Its whole output is in
   17 passed, 0 failed
 
 The recorded figures are committed in ``runs/signoff.csv`` (rows ``eland_prf`` and
-``eland_prf_eco``). The base revision's figures are those of the closure run (runs/closure.rst) and
-the ECO revision's those of the ECO run (runs/eco.rst), to the last digit: the rebuild from a clean
-checkout gave the same layouts. The routed pictures drawn by this run have the same pixels as
+``eland_prf_eco``). The sign-off figures of the base revision are those of the closure run
+(runs/closure.rst) and the ECO revision's those of the ECO run (runs/eco.rst), to the last digit, and
+so are the flow's slacks in the layout logs: the rebuild from a clean checkout gave the same layouts.
+One own figure differs: ``make check_clock_eco`` gave a worst insertion of 3.433 ns at ss, where
+runs/eco.rst gives 3.437 ns. The logs of that earlier check are not kept, so the cause of the 4 ps is
+not known; the figure in the README is this run's. The routed pictures drawn by this run have the same pixels as
 ``eland_prf_routed.png`` and ``eland_prf_eco_routed.png``.
 
 Release bars
