@@ -90,7 +90,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 # Through global placement, with the scan chains stitched and the spare gates added after it.
 place: $(RESULTS)/3_3_place_gp.odb
 
-PLACE_INPUTS := flow/global_place_post.tcl flow/scan_chains.tcl flow/spare_cells.tcl flow/place_report.tcl \
+PLACE_INPUTS := flow/global_place_post.tcl flow/scan_chains.tcl flow/spare_cells.tcl flow/spare_anchors.tcl flow/spare_kit.txt flow/place_report.tcl \
 	flow/place_checks.tcl flow/layout_image.tcl
 
 $(STAMPS)/place.sha: FORCE $(RESULTS)/2_floorplan.odb

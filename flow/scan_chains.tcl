@@ -137,25 +137,76 @@ proc flop_count {units} {
 }
 
 # CHAINS
-# Chains 0 to 6 take the clk flops in seven slices from the west, balanced in length, and chain 7
-# the pclk flops. Each runs north in the west half of its slice and back south in the east half.
+# Chains 0 to 6 take the clk flops in seven slices from the west, and chain 7 the pclk flops. Each
+# runs north in the west half of its slice and back south in the east half. The slices differ by
+# one flop at most, and the chain that holds the control register is one of the short ones,
+# because the ECO revision adds a flop to it.
 set band [to_dbu $band_height]
-set chains {}
 set core_units [lsort -integer -index 0 [units_of clk]]
-set remaining [flop_count $core_units]
-set slices [llength $core_chains]
-foreach chain $core_chains {
-  set target [expr {double($remaining) / $slices}]
-  set slice {}
-  while {[llength $core_units] && ([flop_count $slice] + [llength [lindex $core_units 0 2]] / 2.0 <= $target || ![llength $slice])} {
-    lappend slice [lindex $core_units 0]
-    set core_units [lrange $core_units 1 end]
+set total [flop_count $core_units]
+set short_length [expr {$total / [llength $core_chains]}]
+set long_chains [expr {$total % [llength $core_chains]}]
+
+# $units sorted from the west, and the target length of each chain: a list of slices
+proc slice_units {units lengths} {
+  set slices {}
+  foreach target $lengths {
+    set slice {}
+    set count 0
+    while {$count < $target && [llength $units]} {
+      # A synchronizer pair that would overrun the target waits for the next slice, and the next
+      # single flop to the east takes its place.
+      set index 0
+      while {$index < [llength $units] && $count + [llength [lindex $units $index 2]] > $target} { incr index }
+      if {$index == [llength $units]} break
+      lappend slice [lindex $units $index]
+      incr count [llength [lindex $units $index 2]]
+      set units [lreplace $units $index $index]
+    }
+    lappend slices $slice
   }
-  incr remaining -[flop_count $slice]
-  set slice [chain_order $slice $band]
-  incr slices -1
-  dict set chains $chain $slice
+  if {[llength $units]} { error "[flop_count $units] clk flops left over after the slices" }
+  return $slices
 }
+
+proc chain_of {slices inst} {
+  set index 0
+  foreach slice $slices {
+    foreach unit $slice {
+      if {[lsearch -exact [lindex $unit 2] $inst] >= 0} { return $index }
+    }
+    incr index
+  }
+  error "[$inst getName] is in no slice"
+}
+
+set control_register ""
+foreach unit $core_units {
+  foreach inst [lindex $unit 2] {
+    if {[regexp {^u_registers\.enable\$} [$inst getName]]} { set control_register $inst }
+  }
+}
+if {$control_register eq ""} { error "no control register u_registers.enable among the clk flops" }
+
+# A first cut with the long chains in the west finds the control register's chain, which then
+# stays short. Moving a flop or two between slices does not move that register to another chain.
+set lengths {}
+foreach chain $core_chains { lappend lengths [expr {$short_length + ($chain < $long_chains)}] }
+set control_chain [chain_of [slice_units $core_units $lengths] $control_register]
+set lengths {}
+set long_left $long_chains
+foreach chain $core_chains {
+  set long [expr {$chain != $control_chain && $long_left > 0}]
+  if {$long} { incr long_left -1 }
+  lappend lengths [expr {$short_length + $long}]
+}
+set slices [slice_units $core_units $lengths]
+if {[chain_of $slices $control_register] != $control_chain} {
+  error "the control register moved from chain $control_chain"
+}
+set chains {}
+foreach chain $core_chains slice $slices { dict set chains $chain [chain_order $slice $band] }
+puts "scan: control register [$control_register getName] in chain $control_chain, of $short_length flops"
 dict set chains $apb_chain [chain_order [units_of pclk] $band]
 
 # A chain that would end on a first stage ends on the unit before it instead.
