@@ -371,8 +371,17 @@ scan_shift = rm -rf $(2) && mkdir -p $(2); passed=0; failed=0; $(verdict_functio
 	chains=0; total=0; for length in $$lengths; do chains=$$((chains + 1)); total=$$((total + $${length\#*=})); done; \
 	[ $$chains -eq 8 ]; verdict $$? "reported chains: $$chains of 8 in $(SCAN_STITCH_LOG)"; \
 	if [ -f $(1) ]; then \
-		flops=$$(grep -cE '^ *sky130_fd_sc_hd__sdf[a-z]+_[0-9]+ ' $(1)); \
-		[ $$flops -eq $$total ]; verdict $$? "scan flops: $$flops in the netlist, $$total in the reported chains"; \
+		counts=$$(tclsh tb/count_scan_flops.tcl $(1) 2>&1); counted=$$?; \
+		flops=$$(printf '%s\n' "$$counts" | sed -n 's/^scan flops: \([0-9]*\)$$/\1/p'); \
+		spares=$$(printf '%s\n' "$$counts" | sed -n 's/^spare flops: \([0-9]*\) unused$$/\1/p'); \
+		problems=$$(printf '%s\n' "$$counts" | grep -c "^problem: "); \
+		[ -n "$$flops" ] && [ $$flops -eq $$total ]; \
+		verdict $$? "scan flops: $${flops:-no count} in the netlist, $$total in the reported chains"; \
+		if [ $$problems -gt 0 ]; then \
+			verdict 1 "spare flops: $$problems tied in part; $$(printf '%s\n' "$$counts" | sed -n 's/^problem: //p' | head -1)"; \
+		elif [ $$counted -ne 0 ] || [ -z "$$spares" ]; then \
+			verdict 1 "spare flops: not counted, $$(printf '%s\n' "$$counts" | grep -vE '^(scan flops|spare flops): ' | head -1)"; \
+		else verdict 0 "spare flops: $$spares unused, none tied in part"; fi; \
 		start=$$(date +%s); $(call simulate,$(1) tb/scan_shift_tb.sv,scan_shift_tb,$(2),$$lengths); status=$$?; \
 		$(call bench_result,,$(2)); \
 	else verdict 1 "netlist: $(1) not found"; fi; \
@@ -381,10 +390,12 @@ scan_shift = rm -rf $(2) && mkdir -p $(2); passed=0; failed=0; $(verdict_functio
 check_scan_shift: $(filter $(PLACED_NETLIST),$(NETLIST))
 	@$(call scan_shift,$(NETLIST),$(CHECKS)/scan_shift)
 
-# The check must fail on a copy of the netlist with one chain cut in the middle, on that chain alone.
+# The check must fail on a copy of the netlist with one chain cut in the middle, on that chain alone,
+# and on a copy with spare_flop_1 spliced into chain 5 while its D stays tied, on the spare flops.
 check_scan_shift_selftest: $(PLACED_NETLIST)
-	rm -rf $(CHECKS)/scan_cut && mkdir -p $(CHECKS)/scan_cut
+	rm -rf $(CHECKS)/scan_cut $(CHECKS)/scan_spare && mkdir -p $(CHECKS)/scan_cut $(CHECKS)/scan_spare
 	tclsh tb/cut_scan_chain.tcl $< $(SCAN_CUT_CHAIN) $(CHECKS)/scan_cut/netlist.v
+	tclsh tb/cut_scan_chain.tcl $< 5 $(CHECKS)/scan_spare/netlist.v spare_flop_1
 	@{ $(call scan_shift,$(CHECKS)/scan_cut/netlist.v,$(CHECKS)/scan_cut/run); } > $(CHECKS)/scan_cut/check.log 2>&1; \
 	status=$$?; grep "^FAIL " $(CHECKS)/scan_cut/check.log; found=0; missed=0; \
 	for chain in 0 1 2 3 4 5 6 7; do \
@@ -393,6 +404,11 @@ check_scan_shift_selftest: $(PLACED_NETLIST)
 		else echo "chain $$chain: $$expected not reported"; missed=$$((missed + 1)); fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "the check passed the cut netlist"; missed=$$((missed + 1)); fi; \
+	{ $(call scan_shift,$(CHECKS)/scan_spare/netlist.v,$(CHECKS)/scan_spare/run); } > $(CHECKS)/scan_spare/check.log 2>&1; \
+	status=$$?; grep "^FAIL " $(CHECKS)/scan_spare/check.log; \
+	if grep -q "^FAIL spare flops:" $(CHECKS)/scan_spare/check.log; then found=$$((found + 1)); \
+	else echo "spare flops: FAIL not reported"; missed=$$((missed + 1)); fi; \
+	if [ $$status -eq 0 ]; then echo "the check passed the netlist with a spare flop in chain 5"; missed=$$((missed + 1)); fi; \
 	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
 
 # FOUR-STATE

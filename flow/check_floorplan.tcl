@@ -491,12 +491,32 @@ proc net_of {inst pin} {
   return [$iterm getNet]
 }
 
+# Spare flops of the ECO kit stand apart while D, SCD, SCE and RESET_B are all on tie cells. One
+# with none of them tied is in use and checked as a scan flop, and one tied in part is wrong.
+set spare_pins {D SCD SCE RESET_B}
+set spare_flops {}
+set unused_spares {}
+set partly_tied {}
 set scan_flops {}
 set clock_gates {}
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential]} continue
+  if {[regexp {^spare_flop_\d+$} [$inst getName]] && [$master getName] eq "sky130_fd_sc_hd__sdfrtp_1"} {
+    lappend spare_flops $inst
+    set tied [lmap pin $spare_pins {
+      lassign [source_of [net_of $inst $pin]] kind source
+      expr {$kind eq "inst" && [string match sky130_fd_sc_hd__conb_* [[$source getMaster] getName]] ? $pin : [continue]}
+    }]
+    if {[llength $tied] == [llength $spare_pins]} {
+      lappend unused_spares $inst
+      continue
+    } elseif {[llength $tied]} {
+      dict set partly_tied $inst $tied
+      continue
+    }
+  }
   if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
     lappend scan_flops $inst
   } elseif {[$master findMTerm GCLK] ne "NULL"} {
@@ -512,7 +532,7 @@ check "scan flops" {
 }
 
 set clock_of {}
-foreach inst $scan_flops {
+foreach inst [concat $scan_flops $unused_spares [dict keys $partly_tied]] {
   set source [source_of [net_of $inst CLK] 1]
   dict set clock_of $inst [expr {[lindex $source 0] eq "port" ? [lindex $source 1] : "?"}]
 }
@@ -621,7 +641,34 @@ check "core chains balanced" {
 check "every scan flop in one chain" {
   set loose [lmap inst $scan_flops { expr {[dict exists $chained $inst] ? [continue] : [$inst getName]} }]
   list [expr {![llength $loose]}] \
-    [expr {[llength $loose] ? "[llength $loose] of [llength $scan_flops] in no chain, such as [lindex $loose 0]" : "[dict size $chained] of [llength $scan_flops]"}]
+    [expr {[llength $loose] ? "[llength $loose] of [llength $scan_flops] in no chain, such as [lindex $loose 0]" : "[llength $scan_flops] of [llength $scan_flops]"}]
+}
+
+check "spare flops" {
+  set wrong {}
+  foreach name [lsort -dictionary [lmap inst $spare_flops { $inst getName }]] {
+    set inst [$block findInst $name]
+    if {$inst in $scan_flops} continue
+    set fault ""
+    if {[dict exists $partly_tied $inst]} {
+      set untied [lmap pin $spare_pins { expr {$pin in [dict get $partly_tied $inst] ? [continue] : $pin} }]
+      set fault "$name has [join $untied {, }] untied"
+    }
+    if {[dict exists $chained $inst]} {
+      append fault [expr {$fault eq "" ? "$name is unused but" : " and is"}] " in chain [dict get $chained $inst]"
+    }
+    if {$fault ne ""} { lappend wrong $fault }
+  }
+  set used [expr {[llength $spare_flops] - [llength $unused_spares] - [dict size $partly_tied]}]
+  if {![llength $spare_flops]} {
+    list 0 "no spare flop named spare_flop_N"
+  } elseif {[llength $wrong]} {
+    list 0 "[llength $wrong] of [llength $spare_flops] wrong: [join $wrong {; }]"
+  } elseif {$used} {
+    list 1 "[llength $spare_flops] spare flops, $used in use, [llength $unused_spares] tied and in no chain"
+  } else {
+    list 1 "[llength $spare_flops] spare flops, all tied and in no chain"
+  }
 }
 
 finish

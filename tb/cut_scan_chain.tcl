@@ -1,4 +1,4 @@
-lassign $argv netlist_in chain netlist_out
+lassign $argv netlist_in chain netlist_out spare
 
 set file [open $netlist_in]
 set lines [split [read $file] "\n"]
@@ -31,7 +31,10 @@ foreach line $lines {
     }
     if {[dict exists $pins A]} { dict set input_of $instance [dict get $pins A] }
     if {[dict exists $pins SCD]} { dict set input_of $instance [dict get $pins SCD] }
-    if {[regexp {\);\s*$} $line]} { set cell "" }
+    if {[regexp {\);\s*$} $line]} {
+      if {$instance eq $spare} { set spare_pins $pins }
+      set cell ""
+    }
   }
   incr index
 }
@@ -56,13 +59,33 @@ while {$net ne "scan_in\[$chain\]"} {
 }
 if {[llength $flops] < 2} { error "chain $chain holds [llength $flops] flops" }
 
-# CUT
+# The line with its scan input connection replaced by text
+proc scan_input_replaced {line text} {
+  if {![regexp -indices {\.SCD\(\s*[^\s()]*\s*\)} $line range]} { error "no scan input on: $line" }
+  return [string replace $line {*}$range $text]
+}
+
+# CUT, OR A SPARE FLOP SPLICED IN
+# Given a fourth argument, that spare flop takes the middle flop's scan input instead and drives
+# it through a new net, its other inputs left on their ties.
 set middle [lindex $flops [expr {[llength $flops] / 2}]]
 set number [dict get $scan_input_line $middle]
-set line [lindex $lines $number]
-regsub {\.SCD\(\s*[^\s()]*\s*\)} $line {.SCD()} line
-lset lines $number $line
+if {$spare eq ""} {
+  lset lines $number [scan_input_replaced [lindex $lines $number] ".SCD()"]
+  set message "scan input of $middle left open"
+} else {
+  if {![info exists spare_pins] || ![dict exists $scan_input_line $spare]} { error "no scan flop $spare in $netlist_in" }
+  if {[dict exists $spare_pins Q] && [dict get $spare_pins Q] ne ""} { error "$spare drives [dict get $spare_pins Q] already" }
+  set link ${spare}_chain$chain
+  set spare_number [dict get $scan_input_line $spare]
+  lset lines $spare_number [scan_input_replaced [lindex $lines $spare_number] ".SCD([dict get $input_of $middle] ),\n    .Q($link)"]
+  lset lines $number [scan_input_replaced [lindex $lines $number] ".SCD($link)"]
+  set declaration [lsearch -regexp $lines {^\s*wire\s}]
+  if {$declaration < 0} { error "no wire declared in $netlist_in" }
+  set lines [linsert $lines $declaration " wire $link;"]
+  set message "$spare spliced in before $middle"
+}
 set file [open $netlist_out w]
 puts -nonewline $file [join $lines "\n"]
 close $file
-puts "chain $chain: [llength $flops] flops, scan input of $middle left open"
+puts "chain $chain: [llength $flops] flops, $message"
