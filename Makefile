@@ -455,7 +455,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 10
 SIGNOFF_CHECKS_base := check_floorplan check_clock check_sram_slew check_scan_shift check_four_state handoff
-SIGNOFF_CHECKS_eco := check_eco_changes check_equivalence_eco check_clock_eco check_sram_slew_eco check_scan_shift_eco \
+SIGNOFF_CHECKS_eco := check_eco_changes compare_gds_layers check_equivalence_eco check_clock_eco check_sram_slew_eco check_scan_shift_eco \
 	check_four_state_eco handoff_eco
 
 signoff:
@@ -609,3 +609,4 @@ clean_handoff:
 
 include eco/eco.mk
 include eco/layout.mk
+include eco/compare.mk
