@@ -8,7 +8,11 @@ empty :=
 space := $(empty) $(empty)
 yaml_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 
-# $(call prove_equivalence,RTL files with the package first,netlist,work folder,SRAM views)
+# $(call prove_equivalence,RTL files with the package first,netlist,work folder,SRAM views,spare map)
+# The spare map, if given, is a file of lines "SPARE REGISTER": in the copy of the netlist that
+# eqcheck reads, each spare flop takes the name that synthesis gave the register that it serves. After a pass the
+# registers of both designs are counted from the report, and the netlist may hold more than the
+# RTL only by its unused spare flops, which the proof shows no output reads.
 # The cells' library comes first, since it sets the units. eqcheck refuses a path through a symbolic
 # link and inputs in the folder it runs in, so it runs in the real work folder with its inputs in
 # in/. Scan is held off by the job, and the chains' outputs are taken off both designs, because the
@@ -18,10 +22,20 @@ rm -rf $(3) && mkdir -p $(3)/in
 @$(SYNTH_EXE) ref --top eland_prf $(addprefix --lib ,$(realpath $(EQUIV_CELL_LIB) $(sort $(wildcard $(4)/*.lib)))) \
 	--remove-port scan_out --findings $(3)/findings.txt -o $(3)/in/reference.v $(1) \
 	> $(3)/reference.log 2>&1 || { tail -20 $(3)/reference.log; exit 1; }
-@sed -z -e 's/,\n *scan_out);/);/' -e 's/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' $(2) > $(3)/in/netlist.v
+@sed -z -e 's/,\n *scan_out);/);/' -e 's/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
+	$(2) > $(3)/in/netlist.v
+@while read -r spare register; do \
+	sed -i "s/ $$spare (/ \\\\$$register (/" $(3)/in/netlist.v; \
+	grep -qF " \\$$register (" $(3)/in/netlist.v || { echo "spare flop $$spare not renamed to $$register"; exit 1; }; \
+	echo "equivalence: $$spare stands for $$register"; done < $(or $(5),/dev/null)
 @! grep -q "^ *output.*scan_out" $(3)/in/netlist.v || { echo "scan_out is still an output of $(3)/in/netlist.v"; exit 1; }
 @sed -e "s|@LIBERTY@|$(call yaml_list,$(realpath $(EQUIV_CELL_LIB) $(sort $(wildcard $(4)/*.lib))))|" \
 	-e "s|@BUDGET_S@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equivalence.yaml.in > $(3)/job.yaml
 cd $$(realpath $(3)) && { $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status; }
+@spares=$$(tclsh tb/count_scan_flops.tcl $(3)/in/netlist.v | sed -n 's/^spare flops: \([0-9]*\) unused$$/\1/p'); \
+	stores=$$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["counted"]["stores"])' $(3)/report.json); \
+	set -- $$stores; [ -n "$$spares" ] && [ $$# -eq 2 ] || { echo "registers: not counted"; exit 1; }; \
+	echo "registers: $$1 in the RTL, $$2 in the netlist, $$spares of them unused spare flops"; \
+	[ $$(($$2 - $$1)) -eq $$spares ]
 endef
