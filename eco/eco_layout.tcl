@@ -31,9 +31,28 @@ extract_corners $results/base
 puts "eco: timing before"
 source $flow_dir/stage_report.tcl
 
+# Every cell of the base layout, as it stands: the change must leave each one where it is.
+proc cell_places {} {
+  set places {}
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $places
+}
+
+proc clock_sinks {} {
+  set sinks {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    dict set sinks [$net getName] [lsort [lmap iterm [$net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]]
+  }
+  return $sinks
+}
+set base_places [cell_places]
+set base_clock_sinks [clock_sinks]
+
 # INCREMENTAL ROUTE
-remove_fillers
-source $flow_dir/tie_padding.tcl
+# Fill, taps and every cell stay. Only the wires of the changed nets are routed again.
 source $flow_dir/global_route_pre.tcl
 global_route -start_incremental
 
@@ -132,35 +151,7 @@ proc registers_reached {start} {
 # EDITS
 # Every pin that changes net marks both nets, whose wires are routed again.
 set touched {}
-set created_names {}
-set patch_names {}
-set reused {}
-set removed {}
-
-proc add_created {inst} {
-  dict set ::created_names [$inst getName] 1
-  dict set ::patch_names [$inst getName] 1
-}
-
-# New cells, those of repair included
-proc created_cells {} {
-  set cells {}
-  foreach name [dict keys $::created_names] {
-    set inst [$::block findInst $name]
-    if {$inst ne "NULL"} { lappend cells $inst }
-  }
-  return $cells
-}
-
-# New cells and reused spares
-proc patch_cells {} {
-  set cells {}
-  foreach name [dict keys $::patch_names] {
-    set inst [$::block findInst $name]
-    if {$inst ne "NULL"} { lappend cells $inst }
-  }
-  return $cells
-}
+set used {}
 
 proc attach {iterm net} {
   set old [$iterm getNet]
@@ -178,65 +169,148 @@ proc new_net {name} {
 }
 
 # SPARES
-# A gate of the patch takes a spare of its kind within reach of its group's place, and a new cell
-# otherwise. A reused spare leaves its tie net, and the tie goes when it holds no spare any more.
-# The threshold logic takes no spare, because it lies in front of the update loop and the register
-# block's spares stand over 90 um from the configuration flops, which costs that path more than
-# the slack it keeps.
-set spare_reach [expr {150 * $dbu}]
-set spare_free_groups {registers}
+# The kit's cells are named after their role in the patch. A gate takes the kit cell of its name,
+# or else the nearest free spare of its function (any size) within reach of its group. A spare
+# leaves its tie net, and the tie stays.
+set spare_reach [expr {250 * $dbu}]
 set spares {}
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_[a-z0-9]+_[0-9]+$} [$inst getName]]} continue
-  dict lappend spares [[$inst getMaster] getName] $inst
+  if {[regexp {^spare_(kit|m[0-9]+)_} [$inst getName]] && ![string match *_tie_* [$inst getName]]} { lappend spares $inst }
 }
 
-proc take_spare {master group} {
-  if {![dict exists $::spares $master] || $group in $::spare_free_groups} { return NULL }
-  set target [dict get $::groups $group]
-  lassign $target x y
-  set best NULL
-  set best_distance $::spare_reach
-  foreach inst [dict get $::spares $master] {
+proc to_micron {value} { return [format %.1f [expr {double($value) / $::dbu}]] }
+
+proc function_of {master_name} {
+  regsub {^sky130_fd_sc_hd__} $master_name "" kind
+  regsub {_[0-9]+$} $kind "" function
+  return [expr {$function in {buf clkbuf} ? "buf" : $function}]
+}
+
+proc size_of {master_name} {
+  regexp {_([0-9]+)$} $master_name -> size
+  return $size
+}
+
+proc is_tie_net {net} { return [regexp {^spare_.*_low_[0-9]+$} [$net getName]] }
+
+proc is_free {inst} {
+  if {[dict exists $::used [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+    if {[$iterm getNet] eq "NULL" || ![is_tie_net [$iterm getNet]]} { return 0 }
+  }
+  return 1
+}
+
+# The nearest free spare of a function to x y, at least of the given size where one stands within
+# 20 um more than the nearest of any size
+proc nearest_spare {function x y {size 0}} {
+  set nearest NULL
+  set sized NULL
+  foreach inst $::spares {
+    set master [[$inst getMaster] getName]
+    if {[function_of $master] ne $function || ![is_free $inst]} continue
     lassign [location $inst] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$distance <= $best_distance} {
-      set best $inst
-      set best_distance $distance
+    if {$nearest eq "NULL" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+    if {[size_of $master] >= $size && ($sized eq "NULL" || $distance < $sized_distance)} {
+      set sized $inst
+      set sized_distance $distance
     }
   }
-  if {$best eq "NULL"} { return NULL }
-  dict set ::spares $master [lsearch -all -inline -not -exact [dict get $::spares $master] $best]
-  $best setDoNotTouch 0
-  foreach iterm [$best getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  if {$nearest eq "NULL" || $nearest_distance > $::spare_reach} { return NULL }
+  if {$sized ne "NULL" && $sized_distance <= $nearest_distance + 20 * $::dbu} { return $sized }
+  return $nearest
+}
+
+# A spare buffer of at least the given size for a net: a kit buffer that took its input from the
+# same net in release 1.0, else the nearest free one, else the largest in reach.
+set kit_buffers {}
+set table [open [file join $flow_dir spare_kit.txt]]
+while {[gets $table line] >= 0} {
+  if {[string match "#*" $line]} continue
+  lassign $line anchor kind dx dy role input
+  if {$input ne ""} { dict lappend kit_buffers $input spare_kit_$role }
+}
+close $table
+
+proc spare_buffer {net size x y} {
+  set key [string map {\\ ""} [$net getName]]
+  if {[dict exists $::kit_buffers $key]} {
+    foreach name [dict get $::kit_buffers $key] {
+      set inst [$::block findInst $name]
+      if {$inst ne "NULL" && [is_free $inst] && [size_of [[$inst getMaster] getName]] >= $size} { return $inst }
+    }
+  }
+  set candidates {}
+  foreach inst $::spares {
+    set master [[$inst getMaster] getName]
+    if {[function_of $master] ne "buf" || ![is_free $inst]} continue
+    lassign [location $inst] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance > $::spare_reach} continue
+    # large enough and nearest first, else the largest
+    set spare_size [size_of $master]
+    lappend candidates [list [expr {$spare_size >= $size ? 0 : 100 - $spare_size}] $distance $inst]
+  }
+  if {![llength $candidates]} { return NULL }
+  return [lindex [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] 0 2]
+}
+
+set ties {}
+proc release {inst role} {
+  dict set ::used [$inst getName] $role
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![is_tie_net [$iterm getNet]]} continue
     set tie_net [$iterm getNet]
+    dict set ::ties [$inst getName] [[$iterm getMTerm] getName] $tie_net
     dict set ::touched [$tie_net getName] 1
     $tie_net setDoNotTouch 0
     $iterm disconnect
-    if {[llength [loads $tie_net]]} { $tie_net setDoNotTouch 1 }
+    $tie_net setDoNotTouch 1
   }
-  return $best
+  $inst setDoNotTouch 1
 }
 
-# gate KIND NAME GROUP {PIN NET ...} makes eco_NAME and returns its output net, eco_NAME_out.
-set groups {}
-set cell_group {}
-proc gate {kind name group inputs} {
-  set master [$::db findMaster sky130_fd_sc_hd__$kind]
-  if {$master eq "NULL"} { error "no cell sky130_fd_sc_hd__$kind" }
-  set target [dict get $::groups $group]
-  set inst [take_spare [$master getName] $group]
-  if {$inst ne "NULL"} {
-    lappend ::reused [list $name [$inst getName] $kind]
-    dict set ::patch_names [$inst getName] 1
-  } else {
-    set inst [odb::dbInst_create $::block $master eco_$name]
-    $inst setLocation {*}$target
-    $inst setPlacementStatus PLACED
-    add_created $inst
-    dict set ::cell_group [$inst getName] $group
+# A spare given back: off its nets, with its inputs on their ties again
+proc give_back {inst} {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+      dict set ::touched [[$iterm getNet] getName] 1
+      $iterm disconnect
+    }
   }
+  dict for {pin tie_net} [dict get $::ties [$inst getName]] {
+    $tie_net setDoNotTouch 0
+    [$inst findITerm $pin] connect $tie_net
+    $tie_net setDoNotTouch 1
+  }
+  $inst setDoNotTouch 1
+  dict unset ::used [$inst getName]
+}
+
+proc take_spare {kind name group} {
+  set function [function_of $kind]
+  set inst [$::block findInst spare_kit_$name]
+  if {$inst eq "NULL" || ![is_free $inst] || [function_of [[$inst getMaster] getName]] ne $function} {
+    lassign [dict get $::groups $group] x y
+    set inst [nearest_spare $function $x $y [size_of $kind]]
+  }
+  if {$inst eq "NULL"} { error "no free $function spare within reach of the $group group for $name" }
+  release $inst $name
+  return $inst
+}
+
+# gate KIND NAME GROUP {PIN NET ...} wires a spare as NAME and returns its output net, eco_NAME_out.
+set groups {}
+proc gate {kind name group inputs} {
+  set inst [take_spare $kind $name $group]
+  $inst setDoNotTouch 0
   foreach {pin net} $inputs {
     attach [$inst findITerm $pin] $net
   }
@@ -244,6 +318,7 @@ proc gate {kind name group inputs} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { attach $iterm $output }
   }
+  $inst setDoNotTouch 1
   return $output
 }
 
@@ -272,25 +347,23 @@ foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13} { lappend response_anchors [regist
 dict set groups response [centre $response_anchors]
 
 # NEW FLOP
-# The flop takes the name that synthesis gave it, so that equivalence pairs it with the RTL's.
-set netlist [open $::env(ECO_NETLIST)]
-set text [read $netlist]
-close $netlist
-if {![regexp {\\(u_registers\.dead_cap\$\S*)\s} $text -> dead_cap_name]} {
-  error "no register u_registers.dead_cap in $::env(ECO_NETLIST)"
+# The kit's spare flop stands on the control register's gated clock already, and keeps its name.
+set dead_cap NULL
+foreach inst [$block getInsts] {
+  if {[string match spare_flop_* [$inst getName]] && [[$inst findITerm CLK] getNet] eq $control_clock && [is_free $inst]} {
+    set dead_cap $inst
+    break
+  }
 }
-# It stands as close to the clock gate as room allows and keeps its size, because the gate's output
-# has little slew to spare at tt for a second flop.
-set dead_cap [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__sdfrtp_1] $dead_cap_name]
-$dead_cap setLocation {*}[location $control_gate]
-$dead_cap setPlacementStatus PLACED
-add_created $dead_cap
+if {$dead_cap eq "NULL"} { error "no free spare flop on [$control_clock getName]" }
+release $dead_cap dead_cap
+$dead_cap setDoNotTouch 0
 set dead_cap_net [new_net u_registers.dead_cap]
 attach [$dead_cap findITerm Q] $dead_cap_net
-attach [$dead_cap findITerm CLK] $control_clock
 foreach pin {RESET_B SCE} {
   attach [$dead_cap findITerm $pin] [[$enable findITerm $pin] getNet]
 }
+puts "eco: [$dead_cap getName] serves as u_registers.dead_cap"
 
 # drained = ~enable & (~started | drained_held)
 set running [gate and2b_1 running control [list A_N [output_net u_event_control.drained_held] B [output_net u_event_control.started]]]
@@ -470,6 +543,8 @@ proc count_threshold {bit inverted} {
   } else {
     set net [gate [expr {$inverted ? "and2_2" : "nand2_2"}] $name registers [list A $::overflow_n B $::sum_n($bit)]]
   }
+  # about 1 mm to the banks, from a buf_8 at this end
+  set net [gate buf_8 ${name}_driver registers [list A $net]]
   set ::count_threshold_net($key) $net
   return $net
 }
@@ -503,7 +578,7 @@ proc sink_class {iterm} {
 set redriven {}
 proc redrive {net bit inverted} {
   foreach load [loads $net] {
-    if {[dict exists $::patch_names [[$load getInst] getName]]} continue
+    if {[dict exists $::used [[$load getInst] getName]]} continue
     set class [sink_class $load]
     if {$class eq "bank"} {
       attach $load [count_threshold $bit $inverted]
@@ -541,11 +616,12 @@ attach [$response findITerm D] $response_next
 
 # ROAD COUNTS
 # The count field of a road queue entry lies above its local pattern, flags and slots. Each bank
-# takes the correction off new_count ahead of the entries' count D pins.
+# takes the correction off new_count ahead of the entries' count D pins. The correction comes from
+# the register block on three nets of about 1 mm, each from a buf_8.
 set count_low [expr {7 + 8 + 3 * 8}]
 set bank_correction {}
 foreach bit {0 1 2} {
-  lappend bank_correction [gate buf_4 correction_bank_bit$bit registers [list A $correction($bit)]]
+  lappend bank_correction [gate buf_8 correction_bank_bit${bit}_driver registers [list A $correction($bit)]]
 }
 foreach bank {0 1 2 3} {
   set count_pins {}
@@ -592,155 +668,91 @@ foreach bank {0 1 2 3} {
   }
 }
 
-# DEAD GATES
-# Gates whose outputs lost every load go, and so on up their inputs. Spare ties go with their last
-# spare. Registers and gates that were open before the patch stay.
-set candidates [dict keys $touched]
-while {[llength $candidates]} {
-  set name [lindex $candidates 0]
-  set candidates [lrange $candidates 1 end]
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [loads $net]] || [llength [$net getBTerms]]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {[is_register $inst]} continue
-  if {[$inst isDoNotTouch] && ![string match spare_*_tie_* [$inst getName]]} continue
-  set busy 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [loads [$iterm getNet]]]} { set busy 1 }
-  }
-  if {$busy} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend candidates [[$iterm getNet] getName]
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
-  lappend removed [list [$inst getName] [[$inst getMaster] getName]]
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
-  }
-  odb::dbInst_destroy $inst
-  foreach output $outputs { odb::dbNet_destroy $output }
-}
-global_connect
-
-# PLACEMENT
-# The new gates start where the pins that they connect to lie, found by moving each gate to the
-# mean place of its nets a number of times. A net that joins another group counts for nothing,
-# so that the long correction nets leave the banks' gates by their banks.
-proc spread_patch {} {
-  set positions {}
-  dict for {name group} $::cell_group {
-    dict set positions $name [location [$::block findInst $name]]
-  }
-  for {set pass 0} {$pass < 40} {incr pass} {
-    dict for {name group} $::cell_group {
-      set inst [$::block findInst $name]
-      set sum_x 0.0
-      set sum_y 0.0
-      set nets 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-        set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
-        if {[llength $others] == 0 || [llength $others] > 20} continue
-        set net_x 0.0
-        set net_y 0.0
-        set foreign 0
-        foreach other $others {
-          set other_name [[$other getInst] getName]
-          if {[dict exists $::cell_group $other_name]} {
-            if {[dict get $::cell_group $other_name] ne $group} { set foreign 1 }
-            lassign [dict get $positions $other_name] x y
-          } else {
-            lassign [location [$other getInst]] x y
-          }
-          set net_x [expr {$net_x + $x}]
-          set net_y [expr {$net_y + $y}]
-        }
-        if {$foreign} continue
-        set sum_x [expr {$sum_x + $net_x / [llength $others]}]
-        set sum_y [expr {$sum_y + $net_y / [llength $others]}]
-        incr nets
-      }
-      if {$nets} { dict set positions $name [list [expr {round($sum_x / $nets)}] [expr {round($sum_y / $nets)}]] }
-    }
-  }
-  dict for {name position} $positions {
-    set inst [$::block findInst $name]
-    set master [$inst getMaster]
-    $inst setLocation [expr {[lindex $position 0] - [$master getWidth] / 2}] [expr {[lindex $position 1] - [$master getHeight] / 2}]
-  }
-}
-
-# Only the new cells move: every other cell is locked around legalization and set free after it.
-proc place_new_cells {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::created_names [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-spread_patch
-place_new_cells
-
 # REPAIR
-# Repair may buffer and size the patch alone: every other cell and net is held as it is.
-proc repair_patch {timing} {
+# Repair runs with every cell and every net outside the patch held, so it can only add buffers on
+# the patch's nets. Each buffer that it adds is then replaced by the nearest free spare buffer of
+# at least its size, and removed, so the layout keeps its cells.
+proc patch_nets {} {
+  set nets {}
+  foreach name [dict keys $::used] {
+    set inst [$::block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {[is_tie_net $net]} continue
+      if {$inst eq $::dead_cap && [[$iterm getMTerm] getName] ni {D Q}} continue
+      dict set nets [$net getName] 1
+    }
+  }
+  return $nets
+}
+
+# Pins of a cell on its nets, {pin net ...}, and the cell taken off them
+proc unplug {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+      dict set ::touched [[$iterm getNet] getName] 1
+      $iterm disconnect
+    }
+  }
+  return $pins
+}
+
+# Repair buffers the patch's nets for slew and load, with every cell and every other net held and with buffers as
+# its only cells. Each buffer that it adds is then replaced by a spare buffer and removed, so the
+# layout keeps its cells.
+proc repair_with_spares {} {
   set held_insts {}
   foreach inst [$::block getInsts] {
-    if {(![dict exists $::patch_names [$inst getName]] || $inst eq $::dead_cap) && ![$inst isDoNotTouch]} {
+    if {![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held_insts $inst
     }
   }
-  # The new flop's clock, reset and scan enable nets belong to the frozen trees.
-  set patch_nets [dict create]
-  foreach inst [patch_cells] {
-    if {$inst eq $::dead_cap} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
-        dict set patch_nets [[$iterm getNet] getName] 1
-      }
-    }
-  }
+  set free_nets [patch_nets]
   set held_nets {}
   foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $patch_nets [$net getName]]} continue
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $free_nets [$net getName]]} continue
     $net setDoNotTouch 1
     lappend held_nets $net
   }
   set before [dict create]
   foreach inst [$::block getInsts] { dict set before [$inst getName] 1 }
+  set not_buffers [get_lib_cells {*/sky130_fd_sc_hd__inv_* */sky130_fd_sc_hd__clkinv* */sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly* */sky130_fd_sc_hd__bufinv* */sky130_fd_sc_hd__bufbuf* */sky130_fd_sc_hd__buf_12 */sky130_fd_sc_hd__buf_16 */sky130_fd_sc_hd__clkbuf_16}]
+  set_dont_use $not_buffers
+
   # Slew and load keep a tenth of their limits in hand for sign-off's own extraction.
   repair_design -slew_margin 10 -cap_margin 10
-  if {$timing} {
-    repair_timing -setup -skip_pin_swap -setup_margin $::setup_margin
-    repair_timing -hold
-  }
-  foreach inst [$::block getInsts] {
-    if {![dict exists $before [$inst getName]]} { add_created $inst }
-  }
+  unset_dont_use $not_buffers
   foreach inst $held_insts { $inst setDoNotTouch 0 }
   foreach net $held_nets { $net setDoNotTouch 0 }
-  place_new_cells
+
+  set mapped 0
+  foreach inst [$::block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[function_of $master] ne "buf"} { error "repair added [$inst getName], a $master" }
+    lassign [location $inst] x y
+    set spare [spare_buffer [[$inst findITerm A] getNet] [size_of $master] $x $y]
+    if {$spare eq "NULL"} { error "no free spare buffer within reach of [$inst getName] at [to_micron $x] [to_micron $y] um" }
+    set pins [unplug $inst]
+    odb::dbInst_destroy $inst
+    release $spare repair_[incr ::repair_count]
+    $spare setDoNotTouch 0
+    foreach {pin net} $pins { attach [$spare findITerm $pin] $net }
+    $spare setDoNotTouch 1
+    incr mapped
+  }
+  puts "eco: repair took $mapped spare buffers"
 }
+set repair_count 0
 
 # ROUTING
-# The wires of every net of the patch and of every net that lost or gained a pin are routed anew.
+# The wires of every net that lost or gained a pin are routed anew, on met1 to met4. Antenna
+# violations are cured by bridges alone, so the router adds no diode.
 proc route_patch {} {
-  foreach inst [patch_cells] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set ::touched [[$iterm getNet] getName] 1 }
-    }
-  }
   set rerouted 0
   foreach name [dict keys $::touched] {
     set net [$::block findNet $name]
@@ -750,12 +762,14 @@ proc route_patch {} {
   }
   puts "eco: $rerouted nets to route"
   global_route -end_incremental
-  detailed_route -output_drc $::results/eco_route_drc.rpt
+  detailed_route -output_drc $::results/eco_route_drc.rpt -bridge_antennas \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
   set rounds 0
   while {[set antennas [check_antennas]] > 0 && $rounds < 3} {
     puts "eco: $antennas antenna violations after routing"
-    repair_antennas
-    detailed_route -output_drc $::results/eco_route_drc.rpt
+    repair_antennas -jumper_only
+    detailed_route -output_drc $::results/eco_route_drc.rpt -bridge_antennas \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
     incr rounds
   }
   set report [open $::results/eco_route_drc.rpt]
@@ -764,47 +778,221 @@ proc route_patch {} {
   puts "eco: route violations $violations, antenna violations $antennas after $rounds antenna repairs"
 }
 
-# Slew and load are repaired first on placement estimates, which time the patch too early for
-# timing repair. Each later round repairs the patch on extracted wires while it keeps less setup
-# slack than the margin, misses hold or breaks a slew or load limit, and routes it again.
-set setup_margin 0.3   ;# ns
-proc limit_violations {} { return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] }
-estimate_parasitics -placement
-repair_patch 0
-route_patch
-extract_corners $results/eco
-set round 1
-while {([worst_slack -max -scene slow] < $setup_margin || [worst_slack -min -scene fast] < 0 || [limit_violations]) && $round < 4} {
-  puts [format "eco: round %d ends at setup %.3f, hold %.3f, %d slew and load violations" $round \
-    [worst_slack -max -scene slow] [worst_slack -min -scene fast] [limit_violations]]
-  global_route -start_incremental
-  repair_patch 1
-  route_patch
-  extract_corners $results/eco
-  incr round
+# PATH GROUPS
+# The configuration paths run from the threshold, dead-mask and dead_cap registers to the banks,
+# and the update loop from a bank's cells to its own.
+proc bank_cells {} { return [get_cells -quiet {g_bank*}] }
+proc worst_path_slack {from to corner} {
+  set paths [find_timing_paths -from $from -to $to -path_delay max -scene $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { error "no timed path found" }
+  return [expr {[[lindex $paths 0] slack] * 1e9}]   ;# seconds to ns
+}
+proc report_path_groups {} {
+  set configuration [get_cells [list u_registers.threshold* u_registers.dead_mask* [$::dead_cap getName]]]
+  set banks [get_cells -quiet -hierarchical g_bank*]
+  set ::configuration_slack [worst_path_slack $configuration $banks slow]
+  set ::update_slack [worst_path_slack $banks $banks slow]
+  puts [format "eco: configuration paths to the banks, setup slack at ss %.3f ns" $::configuration_slack]
+  puts [format "eco: update loop, setup slack at ss %.3f ns" $::update_slack]
 }
 
-# FILL
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-foreach inst [created_cells] {
-  if {[[$inst findITerm VPWR] getNet] eq "NULL" || [[$inst findITerm VGND] getNet] eq "NULL"} {
-    error "[$inst getName] has no supply"
+proc report_misses {} {
+  report_checks -path_delay max -scene slow -fields {slew cap fanout} -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# BYPASS
+# The count threshold re-drives the roots of the base's repeater trees to the banks, and some of
+# their branches are chains of small inverters. Where the worst configuration path runs through
+# three or more of them, the last repeater whose input has the polarity of a count threshold net
+# takes its input from that net through a string of spare buffers. A bypass that leaves the
+# configuration paths worse, or breaks a slew or load limit, is taken back.
+proc path_pins {from to} {
+  set path_end [lindex [find_timing_paths -from $from -to $to -path_delay max -scene slow -sort_by_slack] 0]
+  return [lreverse [lmap pin [[$path_end path] pins] { get_full_name $pin }]]
+}
+
+proc bypass_worst {} {
+  set configuration [get_cells [list u_registers.threshold* u_registers.dead_mask* [$::dead_cap getName]]]
+  set chain {}
+  set driver_role ""
+  foreach pin [path_pins $configuration [get_cells -quiet -hierarchical g_bank*]] {
+    set inst [$::block findInst [file dirname [string map {[ \\[ ] \\]} $pin]]]
+    if {$inst eq "NULL" || [file tail $pin] ni {A X Y}} continue
+    set role [expr {[dict exists $::used [$inst getName]] ? [dict get $::used [$inst getName]] : ""}]
+    if {[regexp {^count_threshold_bit[0-3](_n)?_driver$} $role]} {
+      set driver_role $role
+      set chain {}
+    } elseif {$driver_role ne "" && $role eq "" && [is_repeater $inst]} {
+      if {[lindex $chain end] ne $inst} { lappend chain $inst }
+    } elseif {$driver_role ne "" && [llength $chain]} {
+      break
+    }
   }
+  if {[llength $chain] < 3} { return {} }
+  regexp {^count_threshold_bit([0-3])(_n)?_driver$} $driver_role -> bit inverted
+  set polarity [expr {$inverted ne ""}]
+  set target ""
+  foreach inst [lrange $chain 0 end] {
+    if {$inst ne [lindex $chain 0] && [info exists ::count_threshold_net($bit,$polarity)]} {
+      set target $inst
+      set feed $::count_threshold_net($bit,$polarity)
+    }
+    if {[is_inverter $inst]} { set polarity [expr {!$polarity}] }
+  }
+  if {$target eq "" || $target eq [lindex $chain 1]} { return {} }
+
+  # one spare buffer every 450 um or less on the way, and the last beside the target
+  lassign [location $target] x y
+  lassign [location [[$feed getFirstOutput] getInst]] source_x source_y
+  set segments [expr {max(2, int(ceil((abs($x - $source_x) + abs($y - $source_y)) / (450.0 * $::dbu))))}]
+  set buffers {}
+  for {set step 1} {$step <= $segments} {incr step} {
+    set fraction [expr {$step == $segments ? 1.0 : double($step) / $segments}]
+    set spare [spare_buffer $feed 4 [expr {round($source_x + ($x - $source_x) * $fraction)}] \
+      [expr {round($source_y + ($y - $source_y) * $fraction)}]]
+    if {$spare eq "NULL" || $spare in $buffers} {
+      foreach buffer $buffers { dict unset ::used [$buffer getName] }
+      return {}
+    }
+    lappend buffers $spare
+    dict set ::used [$spare getName] pending
+  }
+  set old_net [[$target findITerm A] getNet]
+  set name bypass_[$target getName]
+  set previous $feed
+  set step 0
+  foreach spare $buffers {
+    dict unset ::used [$spare getName]
+    release $spare ${name}_[incr step]
+    set output [new_net eco_${name}_$step]
+    $spare setDoNotTouch 0
+    attach [$spare findITerm A] $previous
+    attach [$spare findITerm X] $output
+    $spare setDoNotTouch 1
+    set previous $output
+  }
+  attach [$target findITerm A] $previous
+  puts "eco: [join [lmap spare $buffers { $spare getName }] {, }] drive [$target getName] from the count threshold"
+  return [list $target $old_net $buffers]
+}
+
+proc take_back {bypass} {
+  lassign $bypass target old_net buffers
+  set nets [lmap spare $buffers { [$spare findITerm X] getNet }]
+  attach [$target findITerm A] $old_net
+  foreach spare $buffers { give_back $spare }
+  foreach net $nets { odb::dbNet_destroy $net }
+  puts "eco: bypass of [$target getName] taken back"
+}
+
+# ROUNDS
+# Slew and load are mended first on placement estimates, then on extracted wires, each round
+# routed again. The bypasses follow while the configuration paths keep less than the margin.
+set setup_margin 0.3   ;# ns
+proc limit_violations {} { return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] }
+proc round_end {name} {
+  report_path_groups
+  if {[limit_violations]} { report_check_types -max_slew -max_capacitance -violators }
+  puts [format "eco: %s ends at setup %.3f, hold %.3f, %d slew and load violations" $name \
+    [worst_slack -max -scene slow] [worst_slack -min -scene fast] [limit_violations]]
+}
+estimate_parasitics -placement
+repair_with_spares
+route_patch
+extract_corners $results/eco
+round_end "repair 1"
+for {set round 2} {[limit_violations] && $round <= 3} {incr round} {
+  global_route -start_incremental
+  repair_with_spares
+  route_patch
+  extract_corners $results/eco
+  round_end "repair $round"
+}
+for {set bypass 1} {$configuration_slack < $setup_margin && $bypass <= 8} {incr bypass} {
+  set before $configuration_slack
+  global_route -start_incremental
+  set edit [bypass_worst]
+  if {![llength $edit]} {
+    global_route -end_incremental
+    break
+  }
+  route_patch
+  extract_corners $results/eco
+  round_end "bypass $bypass"
+  for {set round 1} {[limit_violations] && $round <= 2} {incr round} {
+    global_route -start_incremental
+    repair_with_spares
+    route_patch
+    extract_corners $results/eco
+    round_end "bypass $bypass, repair $round"
+  }
+  if {$configuration_slack <= $before || [limit_violations]} {
+    global_route -start_incremental
+    take_back $edit
+    route_patch
+    extract_corners $results/eco
+    round_end "bypass $bypass taken back"
+    break
+  }
+}
+for {set round 1} {[limit_violations] && $round <= 2} {incr round} {
+  global_route -start_incremental
+  repair_with_spares
+  route_patch
+  extract_corners $results/eco
+  round_end "final repair $round"
 }
 
 # TIMING AFTER
-extract_corners $results/eco
 puts "eco: timing after"
 source $flow_dir/stage_report.tcl
-puts "eco: [limit_violations] slew and load violations"
+report_path_groups
 
 # RESULTS
-foreach inst [created_cells] { puts "eco: added [$inst getName] [[$inst getMaster] getName]" }
-foreach entry $reused { puts "eco: reused [lindex $entry 1] sky130_fd_sc_hd__[lindex $entry 2] as [lindex $entry 0]" }
-foreach entry $removed { puts "eco: removed [lindex $entry 0] [lindex $entry 1]" }
-puts "eco: [llength [created_cells]] cells added, [llength $reused] spares reused, [llength $removed] cells removed"
+set by_kind {}
+dict for {name role} $used {
+  set master [[[$block findInst $name] getMaster] getName]
+  puts "eco: spare $name ([regsub {^sky130_fd_sc_hd__} $master ""]) as $role"
+  dict incr by_kind [regsub {^sky130_fd_sc_hd__} $master ""]
+}
+puts "eco: [dict size $used] spares used, [join [lmap {kind number} [lsort -stride 2 -index 0 $by_kind] { expr {"$number $kind"} }] {, }]"
 foreach chain {0 1 2 3 4 5 6 7} { puts "scan: chain $chain holds [llength [chain_flops $chain]] flops" }
+
+# CHECKS
+# The change is metal only: every cell of the base stands as it was, of the same kind and place,
+# and every clock net keeps its sinks. Slew, load, hold and setup misses stop the stage.
+set after [cell_places]
+set added [llength [lmap name [dict keys $after] { expr {[dict exists $base_places $name] ? [continue] : $name} }]]
+set removed 0
+set resized 0
+set moved 0
+dict for {name place} $base_places {
+  if {![dict exists $after $name]} { incr removed; continue }
+  set now [dict get $after $name]
+  if {[lindex $now 0] ne [lindex $place 0]} { incr resized }
+  if {[lrange $now 1 end] ne [lrange $place 1 end]} { incr moved }
+}
+puts "eco: cells added $added, removed $removed, resized $resized, moved $moved"
+set clock_changes [llength [lmap {net sinks} [clock_sinks] { expr {[dict exists $base_clock_sinks $net] && [dict get $base_clock_sinks $net] eq $sinks ? [continue] : $net} }]]
+incr clock_changes [expr {[dict size $base_clock_sinks] - [dict size [clock_sinks]]}]
+puts "eco: clock nets changed $clock_changes of [dict size $base_clock_sinks]"
+if {[dict size $base_clock_sinks] == 0} { error "no clock net found in the base layout" }
+set misses {}
+if {$added || $removed || $resized || $moved} { lappend misses "cells changed" }
+if {$clock_changes} { lappend misses "clock nets changed" }
+if {[limit_violations]} { lappend misses "[limit_violations] slew and load violations" }
+if {[worst_slack -min -scene fast] < 0 || [worst_slack -min -scene slow] < 0} { lappend misses "hold missed" }
+if {[worst_slack -max -scene slow] < 0} { lappend misses "setup missed" }
+# The margin is the base layout's acceptance target, not a miss of this stage.
+if {$configuration_slack < $setup_margin} {
+  puts [format "eco: configuration paths keep %.3f ns, under the base's %.1f ns margin" $configuration_slack $setup_margin]
+}
+if {[llength $misses]} {
+  report_misses
+  write_db $results/eco_stopped.odb
+  error "the ECO stops: [join $misses {, }]; the database is in $results/eco_stopped.odb"
+}
 
 write_db $results/6_1_fill.odb
 write_sdc $results/6_1_fill.sdc

@@ -17,8 +17,9 @@ ECO_START_DB := $(RESULTS)/6_final.odb
 ECO_START_SDC := $(RESULTS)/6_final.sdc
 ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco WORK_HOME=$(abspath $(ECO_FLOW))
 
-# The specification lets at most 300 cells of the base layout change.
-ECO_CHANGE_LIMIT := 300
+# The ECO is a metal-only change: no cell of the base layout may be added, removed, resized or moved,
+# fill and taps included.
+ECO_CHANGE_LIMIT := 0
 
 .PHONY: eco_layout check_eco_changes check_eco_changes_selftest check_equivalence_eco check_clock_eco \
 	check_scan_shift_eco check_four_state_eco check_sram_slew_eco
@@ -39,7 +40,7 @@ $(ECO_SYNTH)/eland_prf.v: $(STAMPS)/eco_synth.sha
 # LAYOUT PATCH
 # The base database, its constraints and the SRAM views are read as they stand and never rebuilt
 # from here.
-ECO_LAYOUT_INPUTS := eco/eco_layout.tcl flow/stage_report.tcl flow/tie_padding.tcl flow/global_route_pre.tcl tools/tools.mk
+ECO_LAYOUT_INPUTS := eco/eco_layout.tcl flow/spare_kit.txt flow/stage_report.tcl flow/tie_padding.tcl flow/global_route_pre.tcl tools/tools.mk
 
 $(STAMPS)/eco_layout.sha: FORCE $(ECO_SYNTH)/eland_prf.v
 	@$(call update_stamp,$(ECO_START_DB) $(ECO_START_SDC) $(ECO_SYNTH)/eland_prf.v $(ECO_LAYOUT_INPUTS) $(STAMPS)/views.sha)
@@ -79,7 +80,7 @@ check_eco_changes: $(ECO_FINAL_GDS)
 	@python3 eco/count_changes.py $(FINAL_DEF) $(ECO_FINAL_DEF) --limit $(ECO_CHANGE_LIMIT) > $(ECO_CHECKS)/changes.log; \
 	status=$$?; cat $(ECO_CHECKS)/changes.log; exit $$status
 
-# The count must pass a copy of the base layout with 300 cells moved by a site and fail one with 301.
+# The count must pass an unchanged copy of the base layout and fail one with a cell moved by a site.
 check_eco_changes_selftest: $(FINAL_DEF)
 	rm -rf $(ECO_CHECKS)/damaged_changes && mkdir -p $(ECO_CHECKS)/damaged_changes
 	python3 eco/damage_def.py $(FINAL_DEF) $(ECO_CHECKS)/damaged_changes/at_limit.def --move $(ECO_CHANGE_LIMIT)
@@ -97,8 +98,14 @@ check_eco_changes_selftest: $(FINAL_DEF)
 		found=$$((found + 1)); else echo "not reported: $$(($(ECO_CHANGE_LIMIT) + 1)) cells moved"; missed=$$((missed + 1)); fi; \
 	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
 
+# The spare flop that the ECO took stands for the register that synthesis made of dead_cap.
 check_equivalence_eco: $(ECO_FINAL_GDS)
-	$(call prove_equivalence,$(ECO_RTL),$(ECO_NETLIST),$(ECO_CHECKS)/equivalence,$(VIEWS))
+	mkdir -p $(ECO_CHECKS)
+	spare=$$(sed -n 's/^eco: \(spare_flop_[0-9]*\) serves as u_registers\.dead_cap$$/\1/p' $(ECO_LAYOUT_LOG)); \
+	register=$$(grep -o '\\u_registers\.dead_cap\$$[A-Za-z0-9_]*' $(ECO_SYNTH)/eland_prf.v | head -1); \
+	[ -n "$$spare" ] && [ -n "$$register" ] || { echo "no spare flop or no dead_cap register found"; exit 1; }; \
+	echo "$$spare $${register#\\}" > $(ECO_CHECKS)/spare_map.txt
+	$(call prove_equivalence,$(ECO_RTL),$(ECO_NETLIST),$(ECO_CHECKS)/equivalence,$(VIEWS),$(ECO_CHECKS)/spare_map.txt)
 
 check_clock_eco: $(ECO_FINAL_GDS)
 	@mkdir -p $(ECO_CHECKS); \

@@ -66,11 +66,9 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave always inserts wait states and tracks the access phase from apb_psel and its own state; the testbench's protocol monitor checks that apb_pready rises only in an access phase"
 
-# The ECO revision is a script on the base revision's routed layout, which must keep its ports, pins,
-# outline, every placed cell and the clock tree, and its met5 grid.
+# The ECO revision is a metal-only change of the base revision's routed layout: every cell, tap and
+# filler stays where it is, the clock tree keeps its cells and sinks, and met5 and via4 stay.
 [frozen]
 start = "build/flow/results/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["met5", "via4"]
-except = ["u_registers.dead_cap$_DFFE_PP0P_"]
-reason = "the ECO adds the dead_cap flop as a new sink of the control register's clock gate; no cell of the base layout is removed"
