@@ -6,7 +6,8 @@ The plan was checked before design work by working concrete cases through it and
 Each row is a case that failed on the plan, with its severity, the change made or the reason for none, and
 the testbench run or flow check that covers it. The specification describes every fix as the design now is.
 Rows C1 to C6 came later, from reading the signed-off base revision as a block that chip integration
-would take over.
+would take over. Rows M1 to M6 came from the plan for release 1.1, in which the ECO revision becomes a
+metal-only change of the base layout that carries spares.
 
 .. csv-table::
    :header: "id", "failing case", "severity", "fix", "covered by"
@@ -29,6 +30,12 @@ would take over.
    "C4", "The static drop was computed with every met5 strap fed along its whole length, which gave 0.05% and said nothing about the grid.", "medium", "Both rails are fed at the west and east ends of each met5 strap, where the chip grid joins. The specification derives about 0.3%, and sign-off gives 0.27%.", "sign-off ir with power.sources, closure.rst"
    "C5", "Two mutants survived the bench: read_pending stuck at 1, taken as equivalent without a proof, and request_sync_filled[1] inverted, which shows only with resets below the minimum.", "low", "The equivalence tool refutes the first with free clocks, and it differs only when pclk runs several times within a clk period. The second shows only with core resets under 53 ns. Both stay, with their reasons, and the reset sweeps now check their pulse length and phases.", "mutants_closure.rst, reset_random"
    "C6", "The plan's size of about 32,000 cells did not match the design. With BANK_COUNT at its largest accepted value synthesis gives about 25,400.", "low", "The plan's size is corrected to the first synthesis, and the locked 64,000 is kept as the size check's ceiling.", "sign-off size, bank_count.rst"
+   "M1", "A kit copied from the 153 patch cells could not close the configuration path. The 1.0 worst path (dead mask and threshold to bank 1's ``fire_if_empty``, about 1.2 mm) was at -0.025 ns after its first route and reached +0.304 ns only after repair resized 26 patch cells and added 60 buffers. Five of its nine cells were kinds outside the planned spares, a buf_4 on 1 mm of met4 gives about 0.69 ns of slew at ss, and a generic spare block adds 0.3 to 0.5 ns to a path of seven gates.", "high", "The kit is the 1.0 ECO's final cells at their kinds and 1.0 offsets, with a buf_8 for each of the seven long nets, a buffer beside each 1.0 repair buffer and a reserve. The ECO maps repair buffers onto spares and bypasses the threshold trees' inverter chains with strings of spare buffers. A trial ECO is part of the base's closure. The 0.3 ns margin is not met: the configuration paths keep +0.22 ns, and the item stays open.", "runs/base_spares.rst and runs/eco.rst (configuration path before and after, three ECO schemes), sign-off slack of the ECO revision"
+   "M2", "The ECO flow added and removed cells by itself. The 1.0 dead-gate sweep destroyed a spare's tie cell with its last spare, fill was removed and placed again, repair added buffers every round, and the router inserted diodes. Any one of them breaks ``placement`` and ``base_layers``.", "high", "The ECO adds no cell: emptied ties, dead gates and all fill stay, repair buffers are replaced by spares before the database is written, antennas are cured by bridges, and the stage counts cell and clock-net changes against the base and stops on any.", "sign-off frozen with base_layers on the ECO revision, make check_eco_changes (all 0) and its self-test (fails on one cell moved), make compare_gds_layers"
+   "M3", "The spare flop joined the clock tree only in the ECO, on a leaf with about 17 ps of clock slew in hand at tt. A base tree built without that load could not take it once its masks were fixed.", "high", "Two spare flops stand beside the control register's clock gate and take its gated clock in the base, with D, SCD, SCE and RESET_B tied low, so the base tree carries them and the ECO changes no clock net.", "make check_clock and check_clock_eco (clock slew at tt), sign-off frozen clock_tree with no except entry"
+   "M4", "Spare scan flops failed the own scan checks. The floorplan check counted every flop with SCD and SCE as a scan flop, and the scan shift check counted every sdf cell against the stitched total. The 1.0 ECO left chain 1 at 1207 against 1205 on chains 4 and 6.", "medium", "Spare flops are named ``spare_flop_N`` and counted apart when all four inputs are tied and they are in no chain. The chain that holds the control register is stitched short, so the chains are 1205 to 1206 in both revisions.", "make check_floorplan, check_scan_shift and check_scan_shift_eco, and both self-tests with a spare flop spliced into a chain and one tied in part"
+   "M5", "Counting the spares in the 46% derivation grows the outline past the 4.93 mm2 goal and moves pins and straps.", "medium", "The outline stays. The 46% stays synthesized cells and macros over the core, and the spares have a budget of 45,000 um2 counted in the placed utilization only. They take 19,270 um2.", "sign-off goals (die area), make check_floorplan (starting utilization), the specification's spare derivation"
+   "M6", "Register names set the equivalence against the frozen check. Renaming a spare to the RTL's register makes placement and base_layers see a cell removed and one added, and the base netlist holds spare flops that the base RTL lacks.", "medium", "Spare names are kept. The own ECO equivalence renames the chosen spare to the register that synthesis made of ``dead_cap`` in its copy of the netlist, and both equivalence checks count the registers and allow the netlist only its unused spare flops more than the RTL.", "make check_equivalence (8816 against 8818, 2 unused spares) and check_equivalence_eco (8817 against 8818, 1 unused spare), sign-off equiv and rtl on both revisions"
 
 Budgets that were recomputed and found to hold:
 

@@ -5,7 +5,8 @@ Eland-PRF integration notes
 Eland-PRF is one flat hardened block of 2699.74 x 1808.80 um with eight SRAMs, routed on met1 to met4,
 with its supply straps on met5. Four copies go on the chip, one per detector sector. Two revisions ship
 with the same outline, pins, grid and clock tree: the base revision and the ECO revision, which adds
-``CTRL.dead_cap``. The ports, word formats and the register map of both are in the Eland-PRF interface.
+``CTRL.dead_cap``. The ECO revision is a metal-only change of the base, so the two share every base
+layer and differ only in the masks listed under Revisions. The ports, word formats and the register map of both are in the Eland-PRF interface.
 These notes give what the chip needs around the block.
 
 Clocks
@@ -73,13 +74,15 @@ also the test enable of every clock gate, so gated flops shift.
 chain      base revision                            ECO revision
 =========  =======================================  =======================================
 0          1206 flops                               1206
-1          1206                                     1207, with dead_cap after enable
-2, 3       1206 each                                1206 each
-4          1205                                     1205
-5          1206                                     1206
+1          1205                                     1206, with ``spare_flop_0`` (dead_cap)
+                                                    after enable
+2 to 5     1206 each                                1206 each
 6          1205                                     1205
 7          89 (pclk)                                89 (pclk)
 =========  =======================================  =======================================
+
+Both revisions hold spare flops (``spare_flop_0`` and ``spare_flop_1``) on the control register's gated
+clock. A spare flop that is not used has its inputs tied low and is in no chain, so its output holds 0.
 
 In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns. In use both are 0.
 
@@ -92,6 +95,27 @@ revision counts at most one when ``CTRL.dead_cap`` (bit 1) is set, ``popcount(fl
 writing CTRL with bit 1 set while the block is drained. The base revision ignores that bit and reads it
 as 0, and ID is the same in both, so software tells the revisions apart by writing bit 1 while drained
 and reading CTRL back.
+
+The ECO revision is made on the base revision's masks. Its cells, taps and fill stand as in the base,
+and its new logic is spare cells of the base wired up. ``make compare_gds_layers`` compares the two GDS
+files layer by layer and fails if any layer differs but the contacts, metals and vias up to met4. They
+differ on these layers and on no other:
+
+===========  ======================
+layer        GDS layer and datatype
+===========  ======================
+mcon         67/44
+met1         68/20
+via          68/44
+met2         69/20
+via2         69/44
+met3         70/20
+via3         70/44
+met4         71/20
+===========  ======================
+
+The other 44 layers of the files are the same, among them the wells, diffusion, poly, licon, li1, met5,
+via4, the pin and label layers and the boundary.
 
 Views
 =====

@@ -517,14 +517,61 @@ adder in front of the banks' threshold inputs and a 4-bit subtracter in front of
 
 - The change sits in the update loop's threshold compare. It awaits the physics group's fake-rate review, so
   both revisions ship.
-- Macros, pins, the power grid and the clock tree stay frozen, and at most 300 cells may move. The new flop
-  joins the configuration registers' clock gate leaf and one of chains 0 to 6.
-- About 200 spare gates with tied inputs are spread beside each bank's update logic and by the register
-  block.
+- Macros, pins, the power grid and the clock tree stay frozen. The ECO revision is made on the base
+  revision's masks, so it changes metal and vias only (section Spares and the metal-only ECO). The new
+  flop joins the configuration registers' clock gate leaf and one of chains 0 to 6.
 - In the base revision the bit is reserved. It reads 0 and its write is ignored. In the ECO revision
   ``dead_cap`` takes the written value only while drained and is kept otherwise, without an error, while
   ``enable`` takes the written value in any state. A CTRL write that clears enable can therefore always
   stop the block.
+
+Spares and the metal-only ECO
+-----------------------------
+
+Both revisions share every base layer. The base layout carries spare cells, and the ECO revision wires
+them up with metal and vias alone. Every cell, tap and filler of the base stays where it is, and no clock
+net changes.
+
+The base carries two kinds of spares, added after global placement and legalized with the logic:
+
+- An ECO kit, laid out from the cells of the release 1.0 ECO, which added them as new cells. Each of
+  those 215 cells (153 of the patch, 60 repair buffers and the 2 gates that it took from spares) is
+  placed at its 1.0 offset from an anchor: the control register's clock gate, the mean place of the
+  threshold and dead-mask registers, the mean place of each bank's 32 road-queue count flops, or bit 1
+  of the read response. The kit adds a buf_8 at the register end of each of the seven nets of about
+  1 mm to the banks (four count-threshold bits and three correction bits), a buf_4 beside each repair
+  buffer, a second spare flop, and two delay cells and four gates at each anchor: 325 cells.
+- An array of modules of 16 gates (two each of nand2_2, nor2_2 and inv_2 and buf_4, one each of
+  and2_2, or2_2, xor2_2, xnor2_2, a21oi_2, o21ai_2, mux2_2 and dlygate4sd3_1) for fixes not known
+  today. A square grid of pitch 140 um leaves no point farther than 140/sqrt(2) = 99 um from a grid
+  point. Points whose module would overlap a macro or its halo are dropped, and a module is added where
+  a flop is left without one within 100 um.
+
+Spare inputs are tied low through conb_1 cells, eight gates to a tie, and spare gates carry dont_touch.
+Spare flops are sdfrtp_1 cells named ``spare_flop_N``. They stand beside the control register's clock
+gate and take its gated clock in the base, so the base tree and its sign-off carry their load, and their
+D, SCD, SCE and RESET_B are tied low, so they hold 0. They carry no dont_touch, because the tree builder
+must drive their clocks, and they belong to no scan chain. The array holds no flop, because a new flop
+would need a clock net.
+
+The starting utilization stays the synthesized cells and macros over the core (46%), as in release 1.0,
+so the outline stays. The spares have a budget of 45,000 um2, counted in the placed utilization only. One
+module with its two ties takes 140 um2 (16,100 um2 for 115 modules), and the kit with its ties about
+3,200 um2.
+
+The chains are stitched so that the chain that holds the control register is a short one. The clk flops
+divide into the seven chains with lengths that differ by at most one, and the ECO's flop joins that chain
+after the control register, so the chains stay within one flop of each other in both revisions.
+
+The ECO script builds the 1.0 function from spares. A gate takes the kit cell of its role, or else the
+nearest free spare of its function within 250 um. The threshold's bank-side repeater trees are driven
+from the count threshold as in 1.0. Slew and load are mended by buffers that the repair step places and
+that are then replaced by free spare buffers (the kit buffer that served the same net in 1.0 where there
+is one). Where the worst configuration path runs through three or more of the base's repeaters to a bank,
+the last repeater whose input has the polarity of a count-threshold net is driven from that net through a
+string of spare buffers, one every 450 um or less, and a bypass that leaves the path worse is taken back.
+Antenna violations are cured by bridges. The stage counts cell and clock-net changes against the base
+before it writes its database and stops on any, and on a slew, load, hold or setup miss.
 
 Verification
 ============

@@ -23,10 +23,20 @@ cc18fb3  ECO, routed       +0.304   0.000    +0.099   0         0      449,819  
 cc18fb3  ECO, sign-off     +0.489   0.000    +0.118   0         0      449,819      eco.rst
 b2233ae  release, base     +0.522   0.000    +0.118   0         0      447,848      signoff_release.rst
 b2233ae  release, ECO      +0.489   0.000    +0.118   0         0      449,819      signoff_release.rst
+d5f480a  global placement  -0.529   -0.529   --       --        --     489,512      base_spares.rst
+d5f480a  clock tree        +1.610   0.000    +0.150   --        --     --           base_spares.rst
+d5f480a  global route      +1.105   0.000    +0.150   0         --     --           base_spares.rst
+d5f480a  detailed route    +1.118   0.000    +0.127   0         0      467,750      base_spares.rst
+d5f480a  sign-off          +1.611   0.000    +0.124   0         0      467,750      base_spares.rst
+244abba  ECO, routed       +0.222   0.000    +0.127   0         0      467,750      eco.rst
+244abba  ECO, sign-off     +0.372   0.000    +0.121   0         0      467,750      eco.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO
-rows are the ECO revision's layout, made on the base layout of commit 7af7fa3. The release rows are the
+rows of cc18fb3 are the release 1.0 ECO revision's layout, made on the base layout of commit 7af7fa3
+with new cells. The rows of d5f480a are the base with spares, and those of 244abba the metal-only ECO
+on it. The placement row of d5f480a is on placement estimates before repair, and its area holds the
+taps and the spares. The release rows are the
 sign-off runs of both revisions rebuilt from a clean checkout by ``make signoff``, which gave the
 same figures.
 The cell counts of the first synthesis at both bank counts are in bank_count.rst.
