@@ -83,6 +83,9 @@ What was run and what was not
 - ``make layout``, ``make check_clock``, ``check_floorplan`` (101 passed), ``check_scan_shift`` (12
   passed), ``check_sram_slew`` (0.083 ns at ss), ``check_four_state`` (19 passed), ``check_equivalence``
   (8816 registers in the RTL, 8818 in the netlist, 2 of them unused spare flops) and the sign-off run.
+- The register count of the equivalence check was seen to fail once, on a copy of the placed netlist
+  with ``spare_flop_1``'s D moved off its tie: the proof passed, and the count gave 8818 registers
+  against 8816 with only one unused spare flop, so the check failed.
 - The trial metal-only ECO on this layout is in runs/eco.rst. It keeps +0.222 ns on the configuration
   paths by the flow's extraction, short of the 0.3 ns that the base was to be accepted with, and +0.372
   ns by sign-off's.

@@ -42,6 +42,12 @@ count of ``make check_eco_changes``::
   spares used 238 of 2165
   PASS cell changes: 0, limit 0
 
+The stage's own count was seen to stop it once, on a copy of the script that moves one spare gate by a
+site before the count::
+
+  eco: cells added 0, removed 0, resized 0, moved 1
+  Error: ... the ECO stops: cells changed
+
 Sign-off judged the change metal-only with no ``except`` entry::
 
   PASS  frozen       9 of 9 items passed
