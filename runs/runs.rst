@@ -30,6 +30,8 @@ d5f480a  detailed route    +1.118   0.000    +0.127   0         0      467,750  
 d5f480a  sign-off          +1.611   0.000    +0.124   0         0      467,750      base_spares.rst
 244abba  ECO, routed       +0.222   0.000    +0.127   0         0      467,750      eco.rst
 244abba  ECO, sign-off     +0.372   0.000    +0.121   0         0      467,750      eco.rst
+bf72071  release, base     +1.611   0.000    +0.124   0         0      467,750      signoff_release.rst
+bf72071  release, ECO      +0.372   0.000    +0.121   0         0      467,750      signoff_release.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO

@@ -1,5 +1,99 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+Commit bf72071 was cloned into an empty folder, with an empty ``build/``, and one command rebuilt both
+revisions from the RTL to GDS and judged them::
+
+  make signoff SIGNOFF_ARGS=--record
+
+It took 48 minutes (18:38 to 19:26 UTC): the base layout with its spares, the metal-only ECO layout on
+the base layout's routed database, the whole sign-off run of ``signoff/eland_prf.toml`` and of
+``signoff/eland_prf_eco.toml`` (both modes, ss, tt and ff, 10 cores each, one after the other), and the
+project's own checks on each revision, the GDS layer comparison among them. All 18 steps passed. Its
+whole output is in ``signoff_excerpts/make_signoff_release.txt``; the last lines are::
+
+  PASS signoff_eco
+  PASS check_eco_changes
+  PASS compare_gds_layers
+  PASS check_equivalence_eco
+  PASS check_clock_eco
+  PASS check_sram_slew_eco
+  PASS check_scan_shift_eco
+  PASS check_four_state_eco
+  PASS handoff_eco
+  PASS revision base: sign-off and own checks
+  PASS revision eco: sign-off and own checks
+  18 passed, 0 failed
+
+The recorded figures are committed in ``runs/signoff.csv`` (rows ``eland_prf`` and ``eland_prf_eco``).
+They equal those of the runs in runs/base_spares.rst and runs/eco.rst, and so do the flow's slacks in
+the layout logs and the own checks' figures: the rebuild from a clean checkout gave the same layouts.
+The pictures in ``runs/`` (placed and routed base, routed ECO) were drawn by this run.
+
+Release bars
+~~~~~~~~~~~~
+
+Then, in the same checkout and on the same build, each configuration was run once more with the
+release bars, 7 cores each, side by side (19:32 to 20:00 UTC)::
+
+  signoff run signoff/eland_prf.toml --release -j 7 --out build/signoff/release_base
+  signoff run signoff/eland_prf_eco.toml --release -j 7 --out build/signoff/release_eco
+
+Both ended ``SIGNOFF PASS``, with the ``record`` check comparing the run against the recorded figures
+(19 of 19 items in each). Their whole output, with every note, is in
+``signoff_excerpts/eland_prf_release.txt`` and ``signoff_excerpts/eland_prf_eco_release.txt``::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS eland_prf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  PASS  frozen       9 of 9 items passed, 230 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS eland_prf_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+In the ECO configuration the frozen check kept ports, pins, pin order, outline, placement, clock tree,
+base layers, met5 and via4 with no change and no ``except`` entry.
+
+Figures
+~~~~~~~
+
+======================================  ==================  ==================  ==================
+figure                                  base revision       ECO revision        source
+======================================  ==================  ==================  ==================
+setup slack, func, ss                   +1.611 ns           +0.372 ns           sign-off
+setup slack, shift, ss                  +16.838 ns          +16.842 ns          sign-off
+hold slack, worst corner (ff)           +0.124 ns           +0.121 ns           sign-off
+clock insertion at ss, worst / mean     3.133 / 3.072 ns    3.134 / 3.074 ns    check_clock, clocks
+clock skew at ss                        0.318 ns            0.319 ns            check_clock
+clock slew at tt, worst                 0.139 ns            0.139 ns            check_clock
+worst SRAM input slew, ss / ff          0.083 / 0.039 ns    0.083 / 0.039 ns    check_sram_slew
+static drop per rail                    0.27% (4.78 mV)     0.27% (4.79 mV)     sign-off (ir)
+cells at synthesis                      25,347              25,291              sign-off (size)
+cells after routing                     41,647              41,647              sign-off (placement)
+cell area after routing                 467,750 um2         467,750 um2         sign-off
+power, sign-off's power corner          101.2 mW            101.2 mW            sign-off (power)
+cells added, removed, resized, moved    --                  0, 0, 0, 0          check_eco_changes,
+                                                                                sign-off (frozen)
+spares used                             --                  238 of 2165         check_eco_changes
+GDS layers that differ                  --                  mcon, met1 to 4,    compare_gds_layers
+                                                            via to via3
+registers, RTL / netlist                8816 / 8818         8817 / 8818         check_equivalence
+scan chains 0 to 6                      1205 to 1206        1205 to 1206        check_scan_shift
+======================================  ==================  ==================  ==================
+
+The mean insertion is the sign-off ``clocks`` figure over the flops at the ports, and the worst is over
+every flop, from ``make check_clock``. The netlists hold more registers than the RTL only by their unused
+spare flops.
+
+What the sign-off runs do not judge, from their notes: the SRAMs are black boxes to DRC and LVS, DRC
+leaves out density, power leaves out glitches (activity from a run without cell delays), the crossings
+check judges structure in the functional mode only, the drop is static with ideal supplies at the strap
+ends, and the router's checker skips some LEF58_ENCLOSURE rules.
+
+Release 1.0
+-----------
 
 Commit b2233ae was cloned into an empty folder, with an empty ``build/``, and one command rebuilt
 both revisions from the RTL to GDS and judged them::
@@ -9,8 +103,8 @@ both revisions from the RTL to GDS and judged them::
 It took 37 minutes (12:13 to 12:50 UTC): the base layout, the ECO layout on the base layout's routed
 database, the whole sign-off run of ``signoff/eland_prf.toml`` and of ``signoff/eland_prf_eco.toml``
 (both modes, ss, tt and ff, 10 cores each, one after the other), and the project's own checks on each
-revision's final netlist and views. All 17 steps passed. Its whole output is in
-``signoff_excerpts/make_signoff_release.txt``; the last lines are::
+revision's final netlist and views. All 17 steps passed. Its whole output, and those of the release
+runs below, are in ``signoff_excerpts/`` at commit 3552cb0; the last lines are::
 
   PASS signoff_eco
   PASS check_eco_changes
@@ -30,11 +124,11 @@ The recorded figures are committed in ``runs/signoff.csv`` (rows ``eland_prf`` a
 so are the flow's slacks in the layout logs: the rebuild from a clean checkout gave the same layouts.
 One own figure differs: ``make check_clock_eco`` gave a worst insertion of 3.433 ns at ss, where
 runs/eco.rst gives 3.437 ns. The logs of that earlier check are not kept, so the cause of the 4 ps is
-not known; the figure in the README is this run's. The routed pictures drawn by this run have the same pixels as
-``eland_prf_routed.png`` and ``eland_prf_eco_routed.png``.
+not known; the figure in the README of release 1.0 was this run's. The routed pictures drawn by this
+run had the same pixels as those committed with release 1.0.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 Then, in the same checkout and on the same build, each configuration was run once more with the
 release bars, 7 cores each, side by side::
@@ -44,7 +138,7 @@ release bars, 7 cores each, side by side::
 
 Both ended ``SIGNOFF PASS``, with the ``record`` check now comparing the run against the recorded
 figures (19 of 19 items in each). Their whole output, with every note, is in
-``signoff_excerpts/eland_prf_release.txt`` and ``signoff_excerpts/eland_prf_eco_release.txt``::
+the excerpts of commit 3552cb0::
 
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS eland_prf: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -54,7 +148,7 @@ figures (19 of 19 items in each). Their whole output, with every note, is in
   SIGNOFF PASS eland_prf_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Figures
--------
+~~~~~~~
 
 ======================================  ==================  ==================  ==================
 figure                                  base revision       ECO revision        source
@@ -79,7 +173,7 @@ The mean insertion is the mean over the flops at the ports, as the sign-off ``cl
 it; the worst is over every flop, from ``make check_clock``.
 
 What the sign-off runs left out
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release runs' notes name what they did not judge. None of it failed; each stands as a limit of
 what the runs show:
