@@ -34,6 +34,18 @@ write_defs = for stage in $(1); do \
 	DB_IN=$(RESULTS)/$$stage.odb DEF_OUT=$(RESULTS)/$$stage.def $(call layout_script,flow/write_def.tcl) \
 	> $(FLOW)/logs/$$stage.def.log 2>&1 || exit 1; done
 
+# CONSTRAINTS
+# The functional constraints of a speed grade are its clock file followed by the shared file.
+# Synthesis keeps the released 75 MHz settings. The layout is closed against the 85 MHz grade,
+# whose setup checks are each tighter than the 75 MHz grade's and whose hold checks are the same.
+FUNC_SDC_75 := $(BUILD)/constraints/func_75.sdc
+FUNC_SDC_85 := $(BUILD)/constraints/func_85.sdc
+FUNC_SDC_INPUTS := constraints/clock_75.sdc constraints/clock_85.sdc constraints/func.sdc
+export FLOW_SDC := $(abspath $(FUNC_SDC_85))
+
+$(BUILD)/constraints/func_%.sdc: constraints/clock_%.sdc constraints/func.sdc
+	mkdir -p $(@D) && cat $^ > $@
+
 # SRAM VIEWS
 views: $(VIEWS)/views.done
 
@@ -47,12 +59,12 @@ $(VIEWS)/views.done: $(STAMPS)/views.sha
 # SYNTHESIS
 synth: $(SYNTH)/eland_prf.v
 
-$(STAMPS)/synth.sha: FORCE $(VIEWS)/views.done
-	@$(call update_stamp,$(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc $(STAMPS)/views.sha)
+$(STAMPS)/synth.sha: FORCE $(VIEWS)/views.done $(FUNC_SDC_75)
+	@$(call update_stamp,$(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC_75) $(STAMPS)/views.sha)
 
 $(SYNTH)/eland_prf.v: $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH)
-	$(call synthesize,$(RTL),$(SYNTH),constraints/func.sdc,$(VIEWS))
+	$(call synthesize,$(RTL),$(SYNTH),$(FUNC_SDC_75),$(VIEWS))
 
 # The cell count with two banks comes from a copy of the RTL with the package changed.
 TWO_BANKS := $(BUILD)/synth_two_banks
@@ -64,7 +76,7 @@ $(TWO_BANKS)/eland_prf.v: $(STAMPS)/synth.sha
 	cp $(RTL) $(TWO_BANKS)/rtl/
 	sed -i 's/parameter int BANK_COUNT = 4;/parameter int BANK_COUNT = 2;/' $(TWO_BANKS)/rtl/eland_pkg.sv
 	grep -q "parameter int BANK_COUNT = 2;" $(TWO_BANKS)/rtl/eland_pkg.sv
-	$(call synthesize,$(addprefix $(TWO_BANKS)/,$(RTL)),$(TWO_BANKS),constraints/func.sdc,$(VIEWS))
+	$(call synthesize,$(addprefix $(TWO_BANKS)/,$(RTL)),$(TWO_BANKS),$(FUNC_SDC_75),$(VIEWS))
 
 outline: $(SYNTH)/eland_prf.v
 	NETLIST=$(SYNTH)/eland_prf.v VIEWS=$(VIEWS) $(call layout_script,flow/outline.tcl) | grep -v "^\["
@@ -72,16 +84,16 @@ outline: $(SYNTH)/eland_prf.v
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
 
-FLOORPLAN_INPUTS := flow/config.mk tools/tools.mk constraints/func.sdc flow/floorplan_plan.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC_85) flow/floorplan_plan.tcl flow/pins.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl flow/write_def.tcl
 
-$(STAMPS)/floorplan.sha: FORCE $(SYNTH)/eland_prf.v
+$(STAMPS)/floorplan.sha: FORCE $(SYNTH)/eland_prf.v $(FUNC_SDC_85)
 	@$(call update_stamp,$(SYNTH)/eland_prf.v $(FLOORPLAN_INPUTS) $(STAMPS)/views.sha)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	mkdir -p $(RESULTS) $(FLOW)/logs
 	cp $(SYNTH)/eland_prf.v $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC_85) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 		do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	$(call write_defs,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan)
@@ -100,10 +112,10 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call write_defs,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp)
 	mkdir -p $(REPORTS)
-	DB_IN=$@ SDC=constraints/func.sdc VIEWS=$(VIEWS) $(call layout_script,flow/place_report.tcl) \
+	DB_IN=$@ SDC=$(FUNC_SDC_85) VIEWS=$(VIEWS) $(call layout_script,flow/place_report.tcl) \
 		> $(REPORTS)/3_3_place_gp.timing.rpt 2>&1 || { tail -20 $(REPORTS)/3_3_place_gp.timing.rpt; exit 1; }
 	grep -E "^(wns|tns|utilization)" $(REPORTS)/3_3_place_gp.timing.rpt
-	DB_IN=$@ SDC=constraints/func.sdc VIEWS=$(VIEWS) $(call layout_script,flow/place_checks.tcl) \
+	DB_IN=$@ SDC=$(FUNC_SDC_85) VIEWS=$(VIEWS) $(call layout_script,flow/place_checks.tcl) \
 		> $(REPORTS)/3_3_place_gp.checks.rpt 2>&1; status=$$?; \
 		grep -E "^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$" $(REPORTS)/3_3_place_gp.checks.rpt; \
 		if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
@@ -218,12 +230,13 @@ check_clock_selftest: $(RESULTS)/4_cts.odb
 
 # SRAM INPUT SLEW
 # The worst routed slew at the SRAMs' address, data, mask and select inputs, one corner at a time.
-# The constraints are the source ones, because the flow's name the slow library in every driving cell.
+# The constraints are the source ones of the 85 MHz grade, because the flow's name the slow library
+# in every driving cell.
 SRAM_SLEW_CORNERS := ss ff
 
 # $(call sram_slew,log prefix,settings,database)
 sram_slew = status=0; for corner in $(SRAM_SLEW_CORNERS); do log=$(1)_$$corner.log; \
-	$(2) DB_IN=$(or $(3),$(RESULTS)/6_final.odb) SDC=constraints/func.sdc VIEWS=$(VIEWS) CORNER=$$corner \
+	$(2) DB_IN=$(or $(3),$(RESULTS)/6_final.odb) SDC=$(FUNC_SDC_85) VIEWS=$(VIEWS) CORNER=$$corner \
 		$(call layout_script,flow/check_sram_slew.tcl) > $$log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL) " $$log || { tail -20 $$log; status=1; }; done
 
@@ -240,7 +253,7 @@ check_sram_slew_selftest: $(FINAL_GDS)
 
 # CLEAN
 clean:
-	rm -rf $(VIEWS) $(SYNTH) $(TWO_BANKS) $(FLOW) $(STAMPS) $(BUILD)/eland_prf_placed.png $(BUILD)/eland_prf_layout.png
+	rm -rf $(BUILD)/constraints $(VIEWS) $(SYNTH) $(TWO_BANKS) $(FLOW) $(STAMPS) $(BUILD)/eland_prf_placed.png $(BUILD)/eland_prf_layout.png
 
 FORCE:
 
@@ -291,9 +304,9 @@ check_equivalence: $(PLACED_NETLIST)
 
 # The gates after placement must fail on a damaged copy: a wrong port name in the constraints,
 # a macro moved onto another and a cell's supply pins cut.
-check_place_selftest: $(RESULTS)/3_3_place_gp.odb
+check_place_selftest: $(RESULTS)/3_3_place_gp.odb $(FUNC_SDC_85)
 	rm -rf $(CHECKS)/damaged_place && mkdir -p $(CHECKS)/damaged_place
-	sed 's/get_ports clk]/get_ports clk_missing]/' constraints/func.sdc > $(CHECKS)/damaged_place/func.sdc
+	sed 's/get_ports clk]/get_ports clk_missing]/' $(FUNC_SDC_85) > $(CHECKS)/damaged_place/func.sdc
 	DB_IN=$< DB_OUT=$(CHECKS)/damaged_place/placed.odb $(call layout_script,flow/damage_placement.tcl) \
 		> $(CHECKS)/damaged_place/damage.log 2>&1 || { tail -20 $(CHECKS)/damaged_place/damage.log; exit 1; }
 	@DB_IN=$(CHECKS)/damaged_place/placed.odb SDC=$(CHECKS)/damaged_place/func.sdc VIEWS=$(VIEWS) \
@@ -308,9 +321,12 @@ check_place_selftest: $(RESULTS)/3_3_place_gp.odb
 
 # CONTINUOUS INTEGRATION
 # The function checks of sign-off run beside the flow; every gate after that reads the placed design.
+# The ECO revision has the base revision's cells and places, so its configurations' early runs read
+# the base's placed design too.
 CI := $(BUILD)/ci
 CI_SIGNOFF := lock,design,bench,mutants,coverage
 PLACED_DEF_EARLY := $(RESULTS)/3_3_place_gp.def
+CONFIGURATIONS := eland_prf eland_prf_85 eland_prf_eco eland_prf_85_eco
 
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI); passed=0; failed=0; \
@@ -322,15 +338,20 @@ ci:
 	$(MAKE) --no-print-directory place > $(CI)/place.log 2>&1; report place $$?; \
 	for target in check_floorplan check_floorplan_selftest check_place_selftest check_equivalence \
 		check_scan_shift check_scan_shift_selftest check_four_state check_four_state_selftest \
-		eco_source eco_compare eco_compare_selftest; do \
+		eco_source eco_compare eco_compare_selftest check_config_paths; do \
 		$(MAKE) --no-print-directory $$target > $(CI)/$$target.log 2>&1; report $$target $$?; done; \
-	signoff run signoff/eland_prf_eco.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_eco -j 4 \
-		> $(CI)/signoff_eco_function.log 2>&1 & eco_function_job=$$!; \
-	signoff run signoff/eland_prf.toml --early $(PLACED_DEF_EARLY) --out $(BUILD)/signoff/early -j 8 \
-		> $(CI)/signoff_early.log 2>&1; report signoff_early $$?; \
 	wait $$function_job; report signoff_function $$?; \
-	wait $$eco_function_job; report signoff_eco_function $$?; \
-	grep -hE "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(CI)/signoff_function.log $(CI)/signoff_eco_function.log $(CI)/signoff_early.log; \
+	for name in $(filter-out eland_prf,$(CONFIGURATIONS)); do \
+		signoff run signoff/$$name.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_$$name -j 4 \
+			> $(CI)/signoff_function_$$name.log 2>&1; echo $$? > $(CI)/signoff_function_$$name.status; done & \
+	function_jobs=$$!; \
+	for name in $(CONFIGURATIONS); do \
+		signoff run signoff/$$name.toml --early $(PLACED_DEF_EARLY) --out $(BUILD)/signoff/early_$$name -j 8 \
+			> $(CI)/signoff_early_$$name.log 2>&1; report signoff_early_$$name $$?; done; \
+	wait $$function_jobs; \
+	for name in $(filter-out eland_prf,$(CONFIGURATIONS)); do \
+		report signoff_function_$$name $$(cat $(CI)/signoff_function_$$name.status 2>/dev/null || echo 1); done; \
+	grep -hE "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(CI)/signoff_function*.log $(CI)/signoff_early_*.log; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # SIMULATION CHECKS
@@ -446,15 +467,15 @@ check_four_state_selftest:
 	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
 
 # SIGN-OFF
-# Rebuilds both revisions from the RTL to GDS, runs the sign-off command on each configuration and
-# then the project's own checks on each revision's final design and views. Every step runs, one line
-# gives each revision's verdict, and the last line counts the steps. SIGNOFF_ARGS=--record writes
-# the runs' figures to runs/signoff.csv.
+# Rebuilds both revisions from the RTL to GDS, runs the sign-off command on each revision at both
+# speed grades and then the project's own checks on each revision's final design and views. Every
+# step runs, one line gives the verdict of each revision at each grade and of its own checks, and
+# the last line counts the steps. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 FINAL_NETLIST := $(RESULTS)/6_final.v
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 10
-SIGNOFF_CHECKS_base := check_floorplan check_clock check_sram_slew check_scan_shift check_four_state handoff
+SIGNOFF_CHECKS_base := check_floorplan check_clock check_sram_slew check_scan_shift check_four_state check_config_paths handoff
 SIGNOFF_CHECKS_eco := check_eco_changes compare_gds_layers check_equivalence_eco check_clock_eco check_sram_slew_eco check_scan_shift_eco \
 	check_four_state_eco handoff_eco
 
@@ -463,22 +484,27 @@ signoff:
 	report() { if [ $$2 -eq 0 ]; then echo "PASS $$1"; passed=$$((passed + 1)); \
 		else tail -20 $(SIGNOFF_LOGS)/$$1.log; echo "FAIL $$1"; failed=$$((failed + 1)); \
 		eval "failed_$$3=1"; fi; }; \
-	failed_base=0; failed_eco=0; \
+	failed_base_75=0; failed_base_85=0; failed_base=0; failed_eco_75=0; failed_eco_85=0; failed_eco=0; \
 	$(MAKE) --no-print-directory layout > $(SIGNOFF_LOGS)/layout.log 2>&1; report layout $$? base; \
 	$(MAKE) --no-print-directory eco_layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1; report eco_layout $$? eco; \
 	for revision in base eco; do \
-		config=signoff/eland_prf.toml; [ $$revision = eco ] && config=signoff/eland_prf_eco.toml; \
-		signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_$$revision.log 2>&1; \
-		grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(SIGNOFF_LOGS)/signoff_$$revision.log; \
-		grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff_$$revision.log; report signoff_$$revision $$? $$revision; \
+		for grade in 75 85; do \
+			config=eland_prf; [ $$grade = 85 ] && config=$${config}_85; [ $$revision = eco ] && config=$${config}_eco; \
+			signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_$$config.log 2>&1; \
+			grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(SIGNOFF_LOGS)/signoff_$$config.log | sed "s/^/$$config: /"; \
+			grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff_$$config.log; report signoff_$$config $$? $${revision}_$$grade; \
+		done; \
 		checks="$(SIGNOFF_CHECKS_base)"; [ $$revision = eco ] && checks="$(SIGNOFF_CHECKS_eco)"; \
 		for target in $$checks; do \
 			$(MAKE) --no-print-directory $$target NETLIST=$(FINAL_NETLIST) > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
 			report $$target $$? $$revision; done; \
 	done; \
 	for revision in base eco; do \
-		if eval "[ \$$failed_$$revision -eq 0 ]"; then echo "PASS revision $$revision: sign-off and own checks"; \
-		else echo "FAIL revision $$revision: see the lines above"; fi; done; \
+		for grade in 75 85; do \
+			if eval "[ \$$failed_$${revision}_$$grade -eq 0 ]"; then echo "PASS revision $$revision at $$grade MHz: sign-off"; \
+			else echo "FAIL revision $$revision at $$grade MHz: sign-off, see the lines above"; fi; done; \
+		if eval "[ \$$failed_$$revision -eq 0 ]"; then echo "PASS revision $$revision: layout and own checks"; \
+		else echo "FAIL revision $$revision: layout or own checks, see the lines above"; fi; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # HAND-OFF VIEWS
@@ -492,9 +518,12 @@ signoff:
 HANDOFF := $(BUILD)/handoff
 HANDOFF_DESIGN := eland_prf
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func_75 func_85 shift
+HANDOFF_SDC_func_75 := $(FUNC_SDC_75)
+HANDOFF_SDC_func_85 := $(FUNC_SDC_85)
+HANDOFF_SDC_shift := constraints/shift.sdc
 HANDOFF_INPUTS := flow/handoff_views.tcl flow/abstract_lef.tcl flow/handoff_timing.tcl \
-	$(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_$(mode)))
 
 # Each revision's views come from its own final database and GDS, into build/handoff/REVISION. The
 # ECO's inputs are taken here, so they must be set ahead of this section or on the command line.
@@ -516,10 +545,10 @@ handoff: check_handoff
 handoff_eco: check_handoff_eco
 	@ls -l $(HANDOFF)/eco | grep " $(HANDOFF_DESIGN)"
 
-$(STAMPS)/handoff_base.sha: FORCE $(FINAL_GDS)
+$(STAMPS)/handoff_base.sha: FORCE $(FINAL_GDS) $(FUNC_SDC_75) $(FUNC_SDC_85)
 	@$(call update_stamp,$(STAMPS)/gds.sha $(HANDOFF_INPUTS))
 
-$(STAMPS)/handoff_eco.sha: FORCE $(HANDOFF_DB_eco) $(HANDOFF_GDS_eco)
+$(STAMPS)/handoff_eco.sha: FORCE $(HANDOFF_DB_eco) $(HANDOFF_GDS_eco) $(FUNC_SDC_75) $(FUNC_SDC_85)
 	@$(call update_stamp,$(HANDOFF_DB_eco) $(HANDOFF_GDS_eco) $(HANDOFF_INPUTS))
 
 $(HANDOFF)/base/views.done $(HANDOFF)/eco/views.done: $(HANDOFF)/%/views.done: $(STAMPS)/handoff_%.sha
@@ -528,7 +557,7 @@ $(HANDOFF)/base/views.done $(HANDOFF)/eco/views.done: $(HANDOFF)/%/views.done: $
 	$(call handoff_session,$*) $(call layout_script,flow/handoff_views.tcl) > $(@D)/work/views.log 2>&1 \
 		|| { tail -20 $(@D)/work/views.log; exit 1; }
 	grep -E "^(VDD|VSS|met5 obstructions):" $(@D)/work/views.log
-	sed '/^set_driving_cell /d' constraints/func.sdc > $(@D)/work/func_model.sdc
+	sed '/^set_driving_cell /d' $(FUNC_SDC_75) > $(@D)/work/func_model.sdc
 	! grep -q set_driving_cell $(@D)/work/func_model.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 		$(call handoff_session,$*) CORNERS=$$corner SDC=$(@D)/work/func_model.sdc \
@@ -536,12 +565,11 @@ $(HANDOFF)/base/views.done $(HANDOFF)/eco/views.done: $(HANDOFF)/%/views.done: $
 			> $(@D)/work/model_$$corner.log 2>&1 || { tail -20 $(@D)/work/model_$$corner.log; exit 1; }; \
 		grep "^$$corner: setup" $(@D)/work/model_$$corner.log; \
 	done
-	for mode in $(HANDOFF_MODES); do \
-		$(call handoff_session,$*) CORNERS="$(HANDOFF_CORNERS)" SDC=constraints/$$mode.sdc \
-			SDC_OUT=$(@D)/$(HANDOFF_DESIGN)_$$mode.sdc $(call layout_script,flow/handoff_timing.tcl) \
-			> $(@D)/work/sdc_$$mode.log 2>&1 || { tail -20 $(@D)/work/sdc_$$mode.log; exit 1; }; \
-		sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(@D)/$(HANDOFF_DESIGN)_$$mode.sdc; \
-	done
+	$(foreach mode,$(HANDOFF_MODES),\
+		$(call handoff_session,$*) CORNERS="$(HANDOFF_CORNERS)" SDC=$(HANDOFF_SDC_$(mode)) \
+			SDC_OUT=$(@D)/$(HANDOFF_DESIGN)_$(mode).sdc $(call layout_script,flow/handoff_timing.tcl) \
+			> $(@D)/work/sdc_$(mode).log 2>&1 || { tail -20 $(@D)/work/sdc_$(mode).log; exit 1; }; \
+		sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(@D)/$(HANDOFF_DESIGN)_$(mode).sdc;)
 	touch $@
 
 # Every view of a revision is read back: the abstract against the database, each model alone in the

@@ -83,6 +83,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/clock_75.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -1,5 +1,5 @@
 # CLOCKS
-set clk_period 13.333
+# clk_period comes from the speed grade's clock file, which is read ahead of this one.
 set pclk_period 40.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
@@ -94,6 +94,18 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# CONFIGURATION REGISTERS
+# The threshold, the dead mask and dead_cap are written only while the block is drained, and the
+# first bank update that reads them comes at least five cycles after the write (Eland-PRF
+# specification, section Enable and drain). Their paths into the banks get two cycles for setup,
+# with hold at the launching edge. A checker bound into the design in simulation asserts that no
+# bank update reads them within two cycles of a change. In the ECO revision's layout, dead_cap is
+# the spare flop spare_flop_0, whose name the ECO keeps; in the base it drives nothing.
+set config_registers [get_cells {u_registers.threshold* u_registers.dead_mask* spare_flop_0}]
+set bank_cells [get_cells g_bank*]
+set_multicycle_path -setup 2 -from $config_registers -to $bank_cells
+set_multicycle_path -hold 1 -from $config_registers -to $bank_cells
 
 # SLEW
 # Every pin is held to 0.5 ns here. The SRAMs' address, data, mask and select inputs are held to

@@ -30,12 +30,12 @@ eco_layout: $(ECO_FINAL_GDS)
 # SYNTHESIS
 # Equivalence compares the ECO netlist with this netlist of the patched RTL, and the new flop of
 # the layout takes its name from it.
-$(STAMPS)/eco_synth.sha: FORCE $(ECO_SOURCE)/patched.done
-	@$(call update_stamp,$(ECO_RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc $(STAMPS)/views.sha)
+$(STAMPS)/eco_synth.sha: FORCE $(ECO_SOURCE)/patched.done $(FUNC_SDC_75)
+	@$(call update_stamp,$(ECO_RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC_75) $(STAMPS)/views.sha)
 
 $(ECO_SYNTH)/eland_prf.v: $(STAMPS)/eco_synth.sha
 	mkdir -p $(ECO_SYNTH)
-	$(call synthesize,$(ECO_RTL),$(ECO_SYNTH),constraints/func.sdc,$(VIEWS))
+	$(call synthesize,$(ECO_RTL),$(ECO_SYNTH),$(FUNC_SDC_75),$(VIEWS))
 
 # LAYOUT PATCH
 # The base database, its constraints and the SRAM views are read as they stand and never rebuilt

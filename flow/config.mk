@@ -13,7 +13,10 @@ export SKIP_REPORT_METRICS = 1
 # SYNTHESIS
 # The flow starts from the netlist of our own synthesis step.
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/eland_prf.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# The layout is closed against the 85 MHz grade's functional constraints, which the Makefile writes
+# from the grade's clock file and the shared file.
+export FLOW_SDC ?= $(PROJECT_DIR)/build/constraints/func_85.sdc
+export SDC_FILE = $(FLOW_SDC)
 
 # LIBRARIES
 # The SRAM views are run-time copies (flow/macro_views.tcl): antenna gate areas added, and their
@@ -66,7 +69,11 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_pre.tcl
 # clock gates and SRAM clock pins included, within a skew that leaves room for routing. Timing is
 # repaired after the tree by flow/post_cts.tcl, against the constraints read again.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.25
+# The tree is built of clkbuf_16 without looking at the data paths. At 85 MHz the timing-driven
+# tree and the stock mix of inverters each took 17 or 18 levels to the latest flops (4.18 ns of
+# insertion at ss); clkbuf_16 takes 10.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.25 -no_timing \
+  -tree_buf sky130_fd_sc_hd__clkbuf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export FLOW_CONSTRAINTS = $(SDC_FILE)
