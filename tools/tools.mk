@@ -18,6 +18,11 @@ synthesize = SYNTH_RTL="$(1)" SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_VIEWS=$(4) SYN
 OPENROAD_EXE := $(PNR_EXE)
 layout_script = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(1)
 
+# The tree builder's own options: a skew limit that leaves room for routing, a slew aim of 0.19 ns at
+# ss (0.14 ns at tt came out, against the 0.15 ns limit), and no skew spent on data paths, which at
+# 85 MHz only made the tree deeper.
+CTS_TOOL_ARGS := -max_skew 0.25 -max_slew 0.19 -no_timing
+
 # Every tool of the project must be installed.
 tools_present:
 	@for exe in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
