@@ -113,6 +113,11 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc distance {inst x y} {
+  lassign [location $inst] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
 proc centre {insts} {
   set xs 0
   set ys 0
@@ -227,7 +232,8 @@ proc nearest_spare {function x y {size 0}} {
 }
 
 # A spare buffer of at least the given size for a net: a kit buffer that took its input from the
-# same net in release 1.0, else the nearest free one, else the largest in reach.
+# same net in release 1.0, else the nearest free one of that size, else the nearest of any size where
+# it stands more than 20 um closer, since a far buffer's wire breaks the slew limit again.
 set kit_buffers {}
 set table [open [file join $flow_dir spare_kit.txt]]
 while {[gets $table line] >= 0} {
@@ -245,19 +251,7 @@ proc spare_buffer {net size x y} {
       if {$inst ne "NULL" && [is_free $inst] && [size_of [[$inst getMaster] getName]] >= $size} { return $inst }
     }
   }
-  set candidates {}
-  foreach inst $::spares {
-    set master [[$inst getMaster] getName]
-    if {[function_of $master] ne "buf" || ![is_free $inst]} continue
-    lassign [location $inst] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$distance > $::spare_reach} continue
-    # large enough and nearest first, else the largest
-    set spare_size [size_of $master]
-    lappend candidates [list [expr {$spare_size >= $size ? 0 : 100 - $spare_size}] $distance $inst]
-  }
-  if {![llength $candidates]} { return NULL }
-  return [lindex [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] 0 2]
+  return [nearest_spare buf $x $y $size]
 }
 
 set ties {}
@@ -646,22 +640,34 @@ foreach bank {0 1 2 3} {
     set count($bit) [$block findNet $name]
   }
 
-  # count - correction, borrowing upward
+  # count - correction. The correction is static, so its terms are formed at the bank and the late
+  # count bits only select among them: t1 and t2 are the bits that count(1) and count(2) are added
+  # to, low and high the borrow into bit 3 for count(2) set and clear. The fourth case of low is 0,
+  # which its mux takes from the tie that the spare already has.
   set group bank$bank
   set prefix bank${bank}_count
   lassign $bank_correction c0 c1 c2
+  set c0 [gate buf_4 ${prefix}_c0_local $group [list A $c0]]
+  set c1 [gate buf_4 ${prefix}_c1_local $group [list A $c1]]
+  set c2 [gate buf_4 ${prefix}_c2_local $group [list A $c2]]
+  set c1_xor_c0 [gate xor2_2 ${prefix}_c1_xor_c0 $group [list A $c1 B $c0]]
+  set c1_or_c0 [gate or2_2 ${prefix}_c1_or_c0 $group [list A $c1 B $c0]]
+  set c1_and_c0 [gate and2_2 ${prefix}_c1_and_c0 $group [list A $c1 B $c0]]
+  set index 0
+  foreach term [list $c1_or_c0 $c1 $c1_and_c0] {
+    set t2_case($index) [gate xor2_2 ${prefix}_t2_case$index $group [list A $c2 B $term]]
+    set low_case($index) [gate and2_2 ${prefix}_low_case$index $group [list A $c2 B $term]]
+    set high_case($index) [gate or2_2 ${prefix}_high_case$index $group [list A $c2 B $term]]
+    incr index
+  }
+  set t1 [gate mux2_2 ${prefix}_t1 $group [list A0 $c1_xor_c0 A1 $c1 S $count(0)]]
+  set t2 [gate mux4_2 ${prefix}_t2 $group [list A0 $t2_case(0) A1 $t2_case(1) A2 $t2_case(2) A3 $c2 S0 $count(0) S1 $count(1)]]
+  set low [gate mux4_2 ${prefix}_low $group [list A0 $low_case(0) A1 $low_case(1) A2 $low_case(2) S0 $count(0) S1 $count(1)]]
+  set high [gate mux4_2 ${prefix}_high $group [list A0 $high_case(0) A1 $high_case(1) A2 $high_case(2) A3 $c2 S0 $count(0) S1 $count(1)]]
+  set borrow3 [gate mux2_2 ${prefix}_borrow3 $group [list A0 $high A1 $low S $count(2)]]
   set difference(0) [gate xor2_4 ${prefix}_bit0 $group [list A $count(0) B $c0]]
-  set borrow1 [gate and2b_1 ${prefix}_borrow1 $group [list A_N $count(0) B $c0]]
-  set half1 [gate xor2_1 ${prefix}_half1 $group [list A $c1 B $borrow1]]
-  set difference(1) [gate xor2_4 ${prefix}_bit1 $group [list A $count(1) B $half1]]
-  set both1 [gate and2_1 ${prefix}_both1 $group [list A $c1 B $borrow1]]
-  set either1 [gate or2_1 ${prefix}_either1 $group [list A $c1 B $borrow1]]
-  set borrow2 [gate mux2_1 ${prefix}_borrow2 $group [list A0 $either1 A1 $both1 S $count(1)]]
-  set half2 [gate xor2_1 ${prefix}_half2 $group [list A $c2 B $borrow2]]
-  set difference(2) [gate xor2_4 ${prefix}_bit2 $group [list A $count(2) B $half2]]
-  set both2 [gate and2_1 ${prefix}_both2 $group [list A $c2 B $borrow2]]
-  set either2 [gate or2_1 ${prefix}_either2 $group [list A $c2 B $borrow2]]
-  set borrow3 [gate mux2_1 ${prefix}_borrow3 $group [list A0 $either2 A1 $both2 S $count(2)]]
+  set difference(1) [gate xor2_4 ${prefix}_bit1 $group [list A $count(1) B $t1]]
+  set difference(2) [gate xor2_4 ${prefix}_bit2 $group [list A $count(2) B $t2]]
   set difference(3) [gate xor2_4 ${prefix}_bit3 $group [list A $count(3) B $borrow3]]
   foreach bit {0 1 2 3} {
     foreach pin [dict get $count_pins $bit] { attach $pin $difference($bit) }
@@ -735,7 +741,18 @@ proc repair_with_spares {} {
     set master [[$inst getMaster] getName]
     if {[function_of $master] ne "buf"} { error "repair added [$inst getName], a $master" }
     lassign [location $inst] x y
-    set spare [spare_buffer [[$inst findITerm A] getNet] [size_of $master] $x $y]
+    set net [[$inst findITerm A] getNet]
+    set spare [spare_buffer $net [size_of $master] $x $y]
+
+    # A spare far from the place that repair chose is taken by the net's driver instead, if one stands
+    # closer there, so that the driver sees a short wire and the buffer drives the long one.
+    if {$spare ne "NULL" && [distance $spare $x $y] > 40 * $::dbu && [$net getFirstOutput] ne "NULL"} {
+      lassign [location [[$net getFirstOutput] getInst]] driver_x driver_y
+      set by_driver [spare_buffer $net [size_of $master] $driver_x $driver_y]
+      if {$by_driver ne "NULL" && [distance $by_driver $driver_x $driver_y] < [distance $spare $x $y]} {
+        set spare $by_driver
+      }
+    }
     if {$spare eq "NULL"} { error "no free spare buffer within reach of [$inst getName] at [to_micron $x] [to_micron $y] um" }
     set pins [unplug $inst]
     odb::dbInst_destroy $inst
