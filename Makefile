@@ -356,6 +356,7 @@ ci:
 
 # SIMULATION CHECKS
 include tools/simulation.mk
+include tb/config_checker.mk
 
 .PHONY: check_scan_shift check_scan_shift_selftest check_four_state check_four_state_selftest
 
@@ -385,6 +386,9 @@ bench_result = log=$(2)/simulation.log; [ -f $$log ] || : > $$log; \
 SCAN_STITCH_LOG := $(FLOW)/logs/sky130hd/eland_prf/base/3_3_place_gp.log
 SCAN_CUT_CHAIN := 3
 
+# The configuration checker is bound in every netlist run. It is held off in scan shift.
+SCAN_CHECKER = $(CONFIG_CHECKER_NETLIST)
+
 # $(call scan_shift,netlist,work folder)
 scan_shift = rm -rf $(2) && mkdir -p $(2); passed=0; failed=0; $(verdict_function); \
 	lengths=$$(sed -n 's/^scan: chain \([0-7]\) holds \([0-9]*\) flops$$/+chain_length\1=\2/p' \
@@ -403,7 +407,7 @@ scan_shift = rm -rf $(2) && mkdir -p $(2); passed=0; failed=0; $(verdict_functio
 		elif [ $$counted -ne 0 ] || [ -z "$$spares" ]; then \
 			verdict 1 "spare flops: not counted, $$(printf '%s\n' "$$counts" | grep -vE '^(scan flops|spare flops): ' | head -1)"; \
 		else verdict 0 "spare flops: $$spares unused, none tied in part"; fi; \
-		start=$$(date +%s); $(call simulate,$(1) tb/scan_shift_tb.sv,scan_shift_tb,$(2),$$lengths); status=$$?; \
+		start=$$(date +%s); $(call simulate,$(1) $(SCAN_CHECKER) tb/scan_shift_tb.sv,scan_shift_tb,$(2),$$lengths); status=$$?; \
 		$(call bench_result,,$(2)); \
 	else verdict 1 "netlist: $(1) not found"; fi; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
@@ -446,8 +450,8 @@ four_state = rm -rf $(3); start=$$(date +%s); \
 
 check_four_state: $(filter $(PLACED_NETLIST),$(NETLIST))
 	@passed=0; failed=0; $(verdict_function); \
-	$(call four_state,rtl,$(RTL),$(FOUR_STATE)/rtl,); \
-	if [ -f $(NETLIST) ]; then $(call four_state,netlist,$(NETLIST),$(FOUR_STATE)/netlist,+scan_out_unjudged); \
+	$(call four_state,rtl,$(RTL) $(CONFIG_CHECKER_RTL),$(FOUR_STATE)/rtl,); \
+	if [ -f $(NETLIST) ]; then $(call four_state,netlist,$(NETLIST) $(CONFIG_CHECKER_NETLIST),$(FOUR_STATE)/netlist,+scan_out_unjudged); \
 	else verdict 1 "netlist: $(NETLIST) not found"; fi; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
@@ -509,8 +513,8 @@ signoff:
 
 # HAND-OFF VIEWS
 # The views of the block for the level above, from the final database: the GDS, an abstract, the
-# netlists, the parasitics of every corner, the constraints of both modes and a timing model for
-# each corner. Each model is written in a session with its corner alone loaded, because with several
+# netlists, the parasitics of every corner, the constraints of each mode and grade, and a timing
+# model for each corner. Each model is written in a session with its corner alone loaded, because with several
 # loaded a model can take the slow corner's clock to output. Its constraints leave out the driving
 # cells, whose delay the model writer can count into every arc. The constraints written for the
 # views name the slow library in each driving cell, so that name is taken out and every corner

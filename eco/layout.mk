@@ -116,13 +116,14 @@ check_clock_eco: $(ECO_FINAL_GDS)
 
 # The chain lengths are those that the ECO script printed after it joined the new flop to a chain.
 check_scan_shift_eco: SCAN_STITCH_LOG := $(ECO_LAYOUT_LOG)
+check_scan_shift_eco: SCAN_CHECKER = +define+ELAND_ECO $(CONFIG_CHECKER_NETLIST)
 check_scan_shift_eco: $(ECO_FINAL_GDS)
 	@$(call scan_shift,$(ECO_NETLIST),$(ECO_CHECKS)/scan_shift)
 
 check_four_state_eco: $(ECO_FINAL_GDS) $(ECO_SOURCE)/patched.done
 	@passed=0; failed=0; $(verdict_function); \
-	$(call four_state,rtl,$(ECO_RTL),$(ECO_CHECKS)/four_state/rtl,); \
-	$(call four_state,netlist,$(ECO_NETLIST),$(ECO_CHECKS)/four_state/netlist,+scan_out_unjudged); \
+	$(call four_state,rtl,$(ECO_RTL) +define+ELAND_ECO $(CONFIG_CHECKER_RTL),$(ECO_CHECKS)/four_state/rtl,); \
+	$(call four_state,netlist,$(ECO_NETLIST) +define+ELAND_ECO $(CONFIG_CHECKER_NETLIST),$(ECO_CHECKS)/four_state/netlist,+scan_out_unjudged); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 check_sram_slew_eco: $(ECO_FINAL_GDS)

@@ -1,0 +1,71 @@
+# CONFIGURATION PATHS
+# The paths from the configuration registers into the banks are timed over two cycles, which rests
+# on the checker in tb/eland_config_checker.sv. It is bound into the design and listed beside the
+# bench files, so that other checks can add it to their sources.
+CONFIG_CHECKER_RTL := tb/eland_config_checker.sv tb/eland_config_bind.sv
+CONFIG_CHECKER_NETLIST := tb/eland_config_checker.sv tb/eland_config_bind_netlist.sv
+CONFIG_CHECKER_MESSAGE := configuration changed from
+CONFIG_EARLY_WRITE := tb/eland_early_config_write.sv
+CONFIG_PATHS = $(CHECKS)/config_paths
+
+.PHONY: check_config_paths
+
+# $(call bench_list,design description,field): a list from the description's bench entry
+bench_list = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"][sys.argv[2]])' $(1) $(2))
+
+CONFIG_BENCH = $(call bench_list,design.json,files)
+CONFIG_RUNS = $(call bench_list,design.json,plusargs)
+CONFIG_ECO_RUNS = $(call bench_list,design_eco.json,plusargs)
+
+# The ECO revision's bench is the patched copy of the same files.
+CONFIG_RTL_SOURCES = $(RTL) $(CONFIG_CHECKER_RTL) $(CONFIG_BENCH)
+CONFIG_ECO_SOURCES = $(ECO_RTL) +define+ELAND_ECO $(CONFIG_CHECKER_RTL) $(addprefix $(ECO_SOURCE)/,$(CONFIG_BENCH))
+CONFIG_EARLY_SOURCES = $(RTL) $(CONFIG_CHECKER_RTL) $(CONFIG_EARLY_WRITE) $(CONFIG_BENCH)
+
+# $(call config_run,sources with the bench last,work folder,plusargs): one run of the bench, read
+# into status, seconds, message, summary and bench
+config_run = rm -rf $(2); start=$$(date +%s); \
+	$(call simulate,$(1),eland_tb,$(2),$(3)); status=$$?; \
+	seconds=$$(($$(date +%s) - start)); log=$(2)/simulation.log; [ -f $$log ] || : > $$log; \
+	message=$$(sed -n 's/.*\($(CONFIG_CHECKER_MESSAGE) .*\)/\1/p' $$log | head -1); \
+	summary=$$(sed -n 's/^config checker: //p' $$log | tail -1); \
+	bench=$$(grep -m1 -oE "^BENCH (PASS|FAIL)" $$log)
+
+# $(call config_silent,label,sources with the bench last,work folder,plusargs): the bench must pass
+# and the checker must stay silent after judging bank updates.
+config_silent = $(call config_run,$(2),$(3),$(4)); \
+	if [ $$status -eq 124 ]; then verdict 1 "$(1): timed out after $(SIM_TIMEOUT_S) s"; \
+	elif [ -n "$$message" ]; then verdict 1 "$(1): $$message"; \
+	elif [ -z "$$summary" ]; then verdict 1 "$(1): no checker summary, exit status $$status, see $$log"; \
+	elif [ -z "$$bench" ]; then verdict 1 "$(1): no bench result, exit status $$status, see $$log"; \
+	elif [ "$$bench" != "BENCH PASS" ] || [ $$status -ne 0 ]; then \
+		verdict 1 "$(1): $$bench, exit status $$status, see $$log"; \
+	elif printf '%s\n' "$$summary" | grep -q " 0 with bank updates"; then \
+		verdict 1 "$(1): the checker judged no bank update, $$summary"; \
+	else verdict 0 "$(1): bench passed, checker silent in $$seconds s, $$summary"; fi
+
+# $(call config_fires,label,sources with the bench last,work folder,plusargs): the checker must
+# fail the run, which must still reach the end of the bench.
+config_fires = $(call config_run,$(2),$(3),$(4)); \
+	if [ $$status -eq 124 ]; then verdict 1 "$(1): timed out after $(SIM_TIMEOUT_S) s"; \
+	elif [ -z "$$summary" ] || [ -z "$$bench" ]; then \
+		verdict 1 "$(1): no checker summary or bench result, exit status $$status, see $$log"; \
+	elif [ -z "$$message" ]; then verdict 1 "$(1): the checker stayed silent, $$summary"; \
+	elif [ $$status -eq 0 ]; then verdict 1 "$(1): the checker's error left exit status 0"; \
+	else verdict 0 "$(1): checker fired in $$seconds s, $$message"; fi
+
+# Every bench run of the base and ECO revisions with the checker silent, then the base revision's
+# workload with a threshold write forced while the banks update, on which the checker must fire.
+# A run takes seconds, so a hung one is cut off long before the usual time-out.
+check_config_paths: SIM_TIMEOUT_S := 120
+check_config_paths: eco_source
+	@passed=0; failed=0; $(verdict_function); \
+	runs="$(CONFIG_RUNS)"; eco_runs="$(CONFIG_ECO_RUNS)"; \
+	[ -n "$$runs" ] && [ -n "$$eco_runs" ]; \
+	verdict $$? "runs: $$(echo $$runs | wc -w) base and $$(echo $$eco_runs | wc -w) ECO in the design descriptions"; \
+	for plusarg in $$runs; do name=$${plusarg#*=}; \
+		$(call config_silent,rtl $$name,$(CONFIG_RTL_SOURCES),$(CONFIG_PATHS)/rtl/$$name,$$plusarg); done; \
+	for plusarg in $$eco_runs; do name=$${plusarg#*=}; \
+		$(call config_silent,eco $$name,$(CONFIG_ECO_SOURCES),$(CONFIG_PATHS)/eco/$$name,$$plusarg); done; \
+	$(call config_fires,early write,$(CONFIG_EARLY_SOURCES),$(CONFIG_PATHS)/early_write,+test=workload); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
