@@ -472,13 +472,14 @@ check_four_state_selftest:
 
 # SIGN-OFF
 # Rebuilds both revisions from the RTL to GDS, runs the sign-off command on each revision at both
-# speed grades and then the project's own checks on each revision's final design and views. Every
+# speed grades, side by side, and then the project's own checks on each revision's final design and views. Every
 # step runs, one line gives the verdict of each revision at each grade and of its own checks, and
 # the last line counts the steps. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 FINAL_NETLIST := $(RESULTS)/6_final.v
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_ARGS ?=
-SIGNOFF_CORES ?= 10
+# Both grades of a revision are signed off side by side, on 7 cores each.
+SIGNOFF_CORES ?= 7
 SIGNOFF_CHECKS_base := check_floorplan check_clock check_sram_slew check_scan_shift check_four_state check_config_paths handoff
 SIGNOFF_CHECKS_eco := check_eco_changes compare_gds_layers check_equivalence_eco check_clock_eco check_sram_slew_eco check_scan_shift_eco \
 	check_four_state_eco handoff_eco
@@ -494,7 +495,10 @@ signoff:
 	for revision in base eco; do \
 		for grade in 75 85; do \
 			config=eland_prf; [ $$grade = 85 ] && config=$${config}_85; [ $$revision = eco ] && config=$${config}_eco; \
-			signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_$$config.log 2>&1; \
+			signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_$$config.log 2>&1 & \
+		done; wait; \
+		for grade in 75 85; do \
+			config=eland_prf; [ $$grade = 85 ] && config=$${config}_85; [ $$revision = eco ] && config=$${config}_eco; \
 			grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(SIGNOFF_LOGS)/signoff_$$config.log | sed "s/^/$$config: /"; \
 			grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff_$$config.log; report signoff_$$config $$? $${revision}_$$grade; \
 		done; \

@@ -208,8 +208,8 @@ proc is_free {inst} {
 }
 
 # The nearest free spare of a function to x y, at least of the given size where one stands within
-# 20 um more than the nearest of any size
-proc nearest_spare {function x y {size 0}} {
+# 20 um more than the nearest of any size, or with strict set, the nearest of that size at least
+proc nearest_spare {function x y {size 0} {strict 0}} {
   set nearest NULL
   set sized NULL
   foreach inst $::spares {
@@ -226,6 +226,10 @@ proc nearest_spare {function x y {size 0}} {
       set sized_distance $distance
     }
   }
+  if {$strict} {
+    if {$sized eq "NULL" || $sized_distance > $::spare_reach} { return NULL }
+    return $sized
+  }
   if {$nearest eq "NULL" || $nearest_distance > $::spare_reach} { return NULL }
   if {$sized ne "NULL" && $sized_distance <= $nearest_distance + 20 * $::dbu} { return $sized }
   return $nearest
@@ -233,7 +237,9 @@ proc nearest_spare {function x y {size 0}} {
 
 # A spare buffer of at least the given size for a net: a kit buffer that took its input from the
 # same net in release 1.0, else the nearest free one of that size, else the nearest of any size where
-# it stands more than 20 um closer, since a far buffer's wire breaks the slew limit again.
+# it stands more than 20 um closer, since a far buffer's wire breaks the slew limit again. Above buf_4
+# the size is kept where a spare of it stands in reach, because those buffers drive the long nets,
+# where a buf_4 on 769 um of wire to the banks broke the limit.
 set kit_buffers {}
 set table [open [file join $flow_dir spare_kit.txt]]
 while {[gets $table line] >= 0} {
@@ -251,7 +257,9 @@ proc spare_buffer {net size x y} {
       if {$inst ne "NULL" && [is_free $inst] && [size_of [[$inst getMaster] getName]] >= $size} { return $inst }
     }
   }
-  return [nearest_spare buf $x $y $size]
+  set spare [nearest_spare buf $x $y $size [expr {$size > 4}]]
+  if {$spare eq "NULL"} { set spare [nearest_spare buf $x $y $size] }
+  return $spare
 }
 
 set ties {}
@@ -953,7 +961,7 @@ for {set bypass 1} {$configuration_slack < $setup_margin && $bypass <= 8} {incr 
     break
   }
 }
-for {set round 1} {[limit_violations] && $round <= 2} {incr round} {
+for {set round 1} {[limit_violations] && $round <= 4} {incr round} {
   global_route -start_incremental
   repair_with_spares
   route_patch

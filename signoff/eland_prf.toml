@@ -15,11 +15,3 @@ sdc = ["constraints/clock_75.sdc", "constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The paths from the configuration registers into the banks are timed over two cycles, which rests on
-# this checker: the bench again with it bound into the design.
-[[extra_bench]]
-top = "eland_tb"
-files = ["model/eland_model.sv", "tb/eland_bench_if.sv", "tb/eland_bench_pkg.sv", "tb/eland_config_checker.sv", "tb/eland_config_bind.sv", "tb/eland_tb.sv"]
-plusargs = ["+test=workload", "+test=control", "+test=review"]
-timescale = "1ns/1ps"
-

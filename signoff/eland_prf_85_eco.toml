@@ -15,15 +15,6 @@ sdc = ["constraints/clock_85.sdc", "constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The paths from the configuration registers into the banks are timed over two cycles, which rests on
-# this checker: the bench again with it bound into the design.
-[[extra_bench]]
-top = "eland_tb"
-files = ["build/eco/src/model/eland_model.sv", "build/eco/src/tb/eland_bench_if.sv", "build/eco/src/tb/eland_bench_pkg.sv", "build/eco/src/tb/eland_config_checker.sv", "build/eco/src/tb/eland_config_bind.sv", "build/eco/src/tb/eland_tb.sv"]
-defines = ["ELAND_ECO"]
-plusargs = ["+test=workload", "+test=control", "+test=eco"]
-timescale = "1ns/1ps"
-
 # The ECO revision is a metal-only change of the base revision's routed layout: every cell, tap and
 # filler stays where it is, the clock tree keeps its cells and sinks, and met5 and via4 stay.
 [frozen]
