@@ -228,6 +228,12 @@ check_clock_selftest: $(RESULTS)/4_cts.odb
 		found=$$((found + 1)); else echo "not reported: insertion delay ss at 1.0 ns"; missed=$$((missed + 1)); fi; \
 	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
 
+# CELL ORIGINS
+# The cells of the final layout by the step that made them, repair's by kind.
+.PHONY: cell_origins
+cell_origins: $(FINAL_GDS)
+	python3 flow/cell_origins.py $(FINAL_DEF)
+
 # SRAM INPUT SLEW
 # The worst routed slew at the SRAMs' address, data, mask and select inputs, one corner at a time.
 # The constraints are the source ones of the 85 MHz grade, because the flow's name the slow library
@@ -480,7 +486,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_ARGS ?=
 # Both grades of a revision are signed off side by side, on 7 cores each.
 SIGNOFF_CORES ?= 7
-SIGNOFF_CHECKS_base := check_floorplan check_clock check_sram_slew check_scan_shift check_four_state check_config_paths handoff
+SIGNOFF_CHECKS_base := check_floorplan check_clock cell_origins check_sram_slew check_scan_shift check_four_state check_config_paths handoff
 SIGNOFF_CHECKS_eco := check_eco_changes compare_gds_layers check_equivalence_eco check_clock_eco check_sram_slew_eco check_scan_shift_eco \
 	check_four_state_eco handoff_eco
 

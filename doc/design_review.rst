@@ -37,6 +37,22 @@ metal-only change of the base layout that carries spares.
    "M5", "Counting the spares in the 46% derivation grows the outline past the 4.93 mm2 goal and moves pins and straps.", "medium", "The outline stays. The 46% stays synthesized cells and macros over the core, and the spares have a budget of 45,000 um2 counted in the placed utilization only. They take 19,270 um2.", "sign-off goals (die area), make check_floorplan (starting utilization), the specification's spare derivation"
    "M6", "Register names set the equivalence against the frozen check. Renaming a spare to the RTL's register makes placement and base_layers see a cell removed and one added, and the base netlist holds spare flops that the base RTL lacks.", "medium", "Spare names are kept. The own ECO equivalence renames the chosen spare to the register that synthesis made of ``dead_cap`` in its copy of the netlist, and both equivalence checks count the registers and allow the netlist only its unused spare flops more than the RTL.", "make check_equivalence (8816 against 8818, 2 unused spares) and check_equivalence_eco (8817 against 8818, 1 unused spare), sign-off equiv and rtl on both revisions"
 
+Release 2.0: the 85 MHz speed grade
+------------------------------------
+
+The plan for the 85 MHz grade was checked in the same way, by reading and arithmetic on the release 1.1
+figures. Its rows carry their own numbers S1 to S5, apart from the rows S1 to S4 above.
+
+.. csv-table::
+   :header: "id", "failing case", "severity", "fix", "covered by"
+   :widths: 4, 40, 7, 29, 20
+
+   "S1", "Moving the ECO's raised-threshold gates to the banks cannot recover the configuration paths. The path runs from the registers by the register block over about 875 + 830 um to bank 0's compare, and every gate and the whole wire stay on it after a move, which gains a few tenths of a ns against the 1.35 ns that it lacks at 85 MHz.", "high", "The paths from the threshold, dead mask and ``dead_cap`` into the banks get two cycles, resting on the write rule (five cycles or more from a drained write to the first bank read, specification section Configuration writes) and on a bound checker. A register stage at each bank was not taken, because it would put 28 new flops into the ECO, each to be wired into a scan chain by metal and paired by the equivalence check, where the two-cycle path changes neither the patch nor the kit. The kit's count subtracters are rebuilt so that the count bits only select among terms of the correction.", "ECO sign-off at both grades (slack), make check_config_paths, runs/speed_grade.rst"
+   "S2", "A layout closed only against the 85 MHz constraints can fail the 75 MHz sign-off on the same database, for example with a two-cycle path in the 85 MHz constraints alone, which 75 MHz would time in one cycle.", "high", "One layout per revision is closed against the 85 MHz constraints, whose setup checks are each tighter than the 75 MHz ones. Every exception stands in the shared func.sdc with one reason, and the grade files hold only the period. Release 1.1 stays current until a 2.0 layout passes all four configurations.", "make signoff (four configurations on two databases), the trial ECO under both grades in runs/speed_grade.rst"
+   "S3", "An early clock branch for the road outputs gains little and can break the skew window at the port registers, and an offset listed only in the 85 MHz configuration leaves the 75 MHz sign-off to judge the same registers without it.", "high", "The merge's output registers drive the road pins directly and keep their clock inside the window. No ``[[timing.offset]]`` is used in either grade.", "sign-off port budgets and port-register skew at both grades, make check_clock"
+   "S4", "The two-cycle path's assertion cannot go into the locked bench, and bound into the design it fires in scan shift, where every configuration flop changes each cycle.", "medium", "The checker is a file of its own (tb/eland_config_checker.sv) bound by tb/eland_config_bind.sv and its netlist twin, held off while ``test_mode`` or ``scan_en`` is set. It runs with every bench run of both revisions and with the four-state and scan shift simulations of every netlist. It is not an extra bench of the sign-off configurations, because sign-off's mutant runs read the RTL flattened, where its hierarchical names do not exist.", "make check_config_paths (fires on a forced early threshold write), check_scan_shift and check_four_state on every netlist"
+   "S5", "With the outline fixed, 46% starting utilization fixes the synthesized area, and a synthesis for 11.765 ns with some upsizing would give about 46.3%.", "low", "Synthesis keeps the released 75 MHz constraints and settings. The speed work is done in placement, the tree and the ECO kit.", "make check_floorplan (starting utilization)"
+
 Budgets that were recomputed and found to hold:
 
 - Macro area 1.901 mm2, core 4.785 mm2 (2679 x 1786 um) and a middle channel of 833 um.

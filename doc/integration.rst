@@ -15,15 +15,17 @@ Clocks
 =======  ==========  ===================================================  ==============================
 clock    period      enters                                               insertion delay at ss
 =======  ==========  ===================================================  ==============================
-clk      13.333 ns   south edge, about 1495 um from the west die edge,    3.37 ns mean, at most 3.5 ns
-                     into a clkbuf_16 at the pin
-pclk     40 ns       south edge, beside clk                               1.44 ns mean
+clk      13.333 ns   south edge, about 1495 um from the west die edge,    at most 3.5 ns
+         or 11.765   into a clkbuf_16 at the pin
+pclk     40 ns       south edge, beside clk                               about 1.5 ns
 =======  ==========  ===================================================  ==============================
 
-The two clocks are asynchronous, and every crossing between them is inside the block. In the scan
+The block comes in two speed grades of ``clk`` from the same layout: 75 MHz (13.333 ns) and 85 MHz
+(11.765 ns) at ss. Each revision is signed off at both, and every other figure of these notes holds for
+both. The two clocks are asynchronous, and every crossing between them is inside the block. In the scan
 shift mode both run at 40 ns. The chip's clock tree must deliver ``clk`` to the block's pin balanced
-with the other engines and the distributor, with the block's own insertion of 3.37 ns (mean at ss,
-1.85 ns at tt and 1.23 ns at ff) counted from the pin. The timing views carry that latency.
+with the other engines and the distributor, with the block's own insertion counted from the pin. Its
+mean and latest values at each corner are in runs/speed_grade.rst, and the timing views carry it.
 
 Resets
 ======
@@ -39,8 +41,8 @@ Ports and budgets
 =====  =================================================  =====  ==================================
 side   ports                                              pins   budget outside the block
 =====  =================================================  =====  ==================================
-west   hit0 to hit3, lane 0 to the north                  136    5.3 ns in and out of 13.333 ns
-east   road_valid, road_data, road_ready                  66     6.7 ns in and out of 13.333 ns
+west   hit0 to hit3, lane 0 to the north                  136    5.3 ns in and out of the period
+east   road_valid, road_data, road_ready                  66     6.7 ns in and out of the period
 south  APB, scan and test, clk, pclk, rst_n, presetn      107    APB 16 ns in and out of 40 ns
 =====  =================================================  =====  ==================================
 
@@ -133,7 +135,8 @@ eland_prf_CORNER.lib           timing model for ss_100C_1v60, tt_025C_1v80 and f
 eland_prf.v                    netlist without fill, decap and taps
 eland_prf.power.v              netlist of every cell with supplies, for LVS
 eland_prf_CORNER.spef          parasitics for each corner, from the kit's extraction rules
-eland_prf_func.sdc             constraints of the functional mode
+eland_prf_func_75.sdc          constraints of the functional mode at 75 MHz
+eland_prf_func_85.sdc          constraints of the functional mode at 85 MHz
 eland_prf_shift.sdc            constraints of the scan shift mode
 =============================  ================================================================
 

@@ -3,7 +3,7 @@ Eland-PRF interface
 ===================
 
 Eland-PRF has four hit links, one road link, an APB3 slave and the test ports. The core runs on ``clk``
-(13.333 ns) and the APB slave on ``pclk`` (40 ns), and the two clocks are asynchronous. A transfer on a
+(13.333 ns, or 11.765 ns in the 85 MHz grade) and the APB slave on ``pclk`` (40 ns), and the two clocks are asynchronous. A transfer on a
 valid/ready link happens at a rising ``clk`` edge at which both valid and ready are high. No port accepts a
 transfer while the logic behind it is in reset.
 
@@ -13,7 +13,7 @@ Ports
 ==================  ===  =====  =====  ====================================================================
 port                dir  width  clock  meaning
 ==================  ===  =====  =====  ====================================================================
-clk                 in   1             core clock, 13.333 ns
+clk                 in   1             core clock, 13.333 ns or 11.765 ns by grade
 rst_n               in   1      async  core reset, active low
 pclk                in   1             APB clock, 40 ns
 presetn             in   1      async  APB reset, active low

@@ -480,6 +480,58 @@ APB in                     40 - 16 - 0.4 = 23.6 ns
 APB out                    40 - 16 - 0.4 - 3.5 = 20.1 ns
 =========================  ===================================  ==========================================
 
+Speed grades
+------------
+
+The block ships in two speed grades of ``clk`` at ss, 75 MHz (13.333 ns) and 85 MHz (11.765 ns), from one
+layout per revision. ``pclk`` and the shift mode stay at 25 MHz in both. Every other bar is the same:
+0.4 ns of setup and 0.05 ns of hold uncertainty, 5% OCV, the port budgets in ns, insertion, skew, outline
+and utilization. The constraints that differ are the period alone, in one clock file per grade, and the
+layout is closed against the 85 MHz file. Its setup checks are each tighter than the 75 MHz ones, because
+every required time, the 40% share of the test ports and the bound on the APB crossing follow the period,
+and its hold checks are the same. Both grades are then signed off on the same database.
+
+At 85 MHz the ports leave the following inside.
+
+=========================  =====================================  ==========================================
+path                       inside                                 so
+=========================  =====================================  ==========================================
+hit<k> data and valid in   11.765 - 5.3 - 0.4 = 6.065 ns          they land in the link register
+hit<k>_ready out           11.765 - 5.3 - 0.4 - 3.5 = 2.565 ns    ready leaves a flop at the west edge
+road_valid, road_data out  11.765 - 6.7 - 0.4 - 3.5 = 1.165 ns    the output register drives the pin
+road_ready in              11.765 - 6.7 - 0.4 = 4.665 ns          it reaches only the skid buffer
+=========================  =====================================  ==========================================
+
+A road output gets 4.665 ns after the clock edge, less the launch clock's insertion with 5% OCV (3.5 x 1.05
+= 3.68 ns at the limit), so about 1 ns remains for the output register's clock to output and the wire to the
+east pins. The merge's output registers drive the pins directly and stand by them. The launch register may
+not be clocked early for it, because port registers must stay within 300 ps of the mean clock arrival.
+
+Within the core the period cut of 1.568 ns falls on every single-cycle path. The bank update loop had
+about 2.2 ns in hand at 75 MHz, the SRAM address and read-data registers and ``hit<k>_ready`` about 1.5 ns,
+and the reset release to the bank page flops 1.5 ns, so each keeps some slack at 85 MHz once placed for
+it. The configuration paths of the ECO revision do not (next section).
+
+Configuration writes
+--------------------
+
+The threshold, the dead mask and ``dead_cap`` are written only while the block is drained (section Enable
+and drain), when every bank pipeline is empty and no lane issues a lookup. The earliest bank update that
+reads them follows a CTRL write that sets enable in the same access. Counting from the edge that takes
+the write, a word already waiting in a hit FIFO is looked up at edge 1, filtered into the candidate
+register at 2, crosses into the bank's lane queue at 3 and is arbitrated at 4, and the read stage takes
+``fire_if_empty`` from the configuration at edge 5. The write stage reads them one edge later. A write
+that does not set enable leaves the block drained, and the next CTRL write comes at least one APB access
+later. So five cycles or more separate a change from the first read.
+
+The paths from these registers into the banks are therefore given two cycles for setup, with hold at the
+launching edge, in the constraints that both grades share. The ECO revision's configuration path runs from
+the registers by the register block through the count correction and the raised threshold over about
+1.7 mm to each bank's compare, and at 85 MHz it would miss a single cycle by about 1.35 ns. A checker bound
+into the design in simulation asserts that no bank read or write stage is active in the cycle after a
+change of the configuration. It is held off while ``test_mode`` or ``scan_en`` is set, because scan shift
+changes every configuration flop in each cycle.
+
 SRAM input slew
 ---------------
 

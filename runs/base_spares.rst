@@ -47,6 +47,31 @@ The global route had no overflow (GRT-9010: 33 edges over the adjusted capacity,
 and the detailed route ended with no violation. Sign-off passed every check of the base configuration
 but ``record``, which still held the 1.0 figures (setup +0.522 ns against +1.611 ns now).
 
+Worst paths of 1.0 and 1.1
+--------------------------
+
+Both base layouts were rebuilt from b2233ae and bf72071 and timed by sign-off's slack group alone,
+which gave +0.5221 ns and +1.6110 ns again. The RTL, the synthesized netlist and the global placement
+of every cell that both share are the same.
+
+=======  ==========================================  ================================================  =========
+release  startpoint                                  endpoint                                          slack
+=======  ==========================================  ================================================  =========
+1.0      ``hit3_data[1]`` (5.3 ns input delay)       ``g_lane[3].u_lane.u_link.link_tag[3]``           +0.522 ns
+1.1      ``g_bank[0].u_bank.write_close``            ``g_bank[0]`` state SRAM ``addr1[2]``             +1.611 ns
+=======  ==========================================  ================================================  =========
+
+In 1.0 the worst path is lane 3's tag compare in the hit link, ``incoming.tag - link_tag``, which
+synthesis built as a ripple of five maj3_2 cells (3.25 ns of its 6.13 ns of data delay). The repair
+after the tree left that ripple in 1.0, and in 1.1 it rebuilt the cone into nor, o21ai and xor cells
+of at most 0.30 ns each, so the same path has +2.573 ns in 1.1 (data delay 4.03 ns). Across the design
+16 maj3 cells were rebuilt that way, and 122 endpoints that had less than +1.611 ns in 1.0 have more in
+1.1. The launch and capture clocks of the path each came about 0.3 ns earlier with the shorter trunk,
+which cancels on it. The design's worst path then moved to bank 0's state SRAM read address, which had
++1.143 ns in 1.0. The repair's inputs differ in the legalized placement around the spares and in the
+tree, and which of them decided the rebuild was not traced. The flow's own log shows the repair's
+rebuild of that cone taken back in 1.0 and kept in 1.1.
+
 Clock branch to the latest flops
 --------------------------------
 
@@ -71,8 +96,10 @@ spares     3.133 ns, 12 levels        10 (428), 11 (5179), 12 (2624), 13 (227)  
 The latest branch of the new tree does have one level more than most: ``g_bank[3]``'s entry 7 clock gate
 in its second queue drives an inv_1 with three loads and then inv_2 cells, where its neighbours drive one
 buffer. That costs about 0.1 ns and stands within the skew of 0.318 ns, so it was left. The figures come
-from a script that traced every sink's branch on both databases at ss with extracted wires and no
-derates. It is not part of the repository.
+from flow/clock_levels.tcl, which walks every sink's branch up to the clock port on a saved database
+and reads the arrivals at ss with extracted wires and no derates. They were first taken with a script
+that was not kept, and were taken again with flow/clock_levels.tcl on the 1.0 and 1.1 base layouts
+rebuilt from b2233ae and bf72071, which gave the same counts and arrivals.
 
 The spare flops stand on the control register's clock gate in the base. The worst clock slew at tt is
 0.139 ns at an SRAM clock pin against 0.150 ns, so the leaf with the two spare flops is below it.
