@@ -309,11 +309,20 @@ proc take_spare {kind name group} {
 }
 
 # gate KIND NAME GROUP {PIN NET ...} wires a spare as NAME and returns its output net, eco_NAME_out.
+# A net given as tie_low puts the pin back on the spare's own tie, since taking a spare frees all of
+# its inputs.
 set groups {}
 proc gate {kind name group inputs} {
   set inst [take_spare $kind $name $group]
   $inst setDoNotTouch 0
   foreach {pin net} $inputs {
+    if {$net eq "tie_low"} {
+      set net [dict get $::ties [$inst getName] $pin]
+      $net setDoNotTouch 0
+      [$inst findITerm $pin] connect $net
+      $net setDoNotTouch 1
+      continue
+    }
     attach [$inst findITerm $pin] $net
   }
   set output [new_net eco_${name}_out]
@@ -399,6 +408,17 @@ proc scan_branch {net} {
   return NULL
 }
 
+# Whether a load serves the scan path alone: a scan input, or repeaters that lead only to one
+proc scan_only {load} {
+  if {[[$load getMTerm] getName] eq "SCD"} { return 1 }
+  set inst [$load getInst]
+  if {![is_repeater $inst]} { return 0 }
+  foreach next [loads [driven_net $inst]] {
+    if {![scan_only $next]} { return 0 }
+  }
+  return 1
+}
+
 proc chain_flops {chain} {
   set bterm [$::block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL"} { error "no port scan_in\[$chain\]" }
@@ -420,8 +440,14 @@ foreach chain {0 1 2 3 4 5 6} {
   if {[lsearch -exact [chain_flops $chain] $enable] >= 0} { set enable_chain $chain }
 }
 if {$enable_chain eq ""} { error "[$enable getName] is in none of chains 0 to 6" }
+# The branch moves to the new flop where it serves the chain alone. Where its repeaters also drive
+# the enable's logic, the next flop's scan input takes the new flop's output directly.
 set branch [scan_branch [[$enable findITerm Q] getNet]]
 if {$branch eq "NULL"} { error "[$enable getName] ends its chain" }
+if {![scan_only $branch]} {
+  set branch [lindex [scan_inputs [[$enable findITerm Q] getNet]] 0]
+  puts "eco: the chain's repeaters after [$enable getName] drive its logic too, so [[$branch getInst] getName] takes the new flop directly"
+}
 attach $branch $dead_cap_net
 attach [$dead_cap findITerm SCD] [[$enable findITerm Q] getNet]
 puts "eco: [$dead_cap getName] follows [$enable getName] in scan chain $enable_chain"
@@ -651,7 +677,7 @@ foreach bank {0 1 2 3} {
   # count - correction. The correction is static, so its terms are formed at the bank and the late
   # count bits only select among them: t1 and t2 are the bits that count(1) and count(2) are added
   # to, low and high the borrow into bit 3 for count(2) set and clear. The fourth case of low is 0,
-  # which its mux takes from the tie that the spare already has.
+  # which its mux takes from the spare's own tie.
   set group bank$bank
   set prefix bank${bank}_count
   lassign $bank_correction c0 c1 c2
@@ -670,7 +696,8 @@ foreach bank {0 1 2 3} {
   }
   set t1 [gate mux2_2 ${prefix}_t1 $group [list A0 $c1_xor_c0 A1 $c1 S $count(0)]]
   set t2 [gate mux4_2 ${prefix}_t2 $group [list A0 $t2_case(0) A1 $t2_case(1) A2 $t2_case(2) A3 $c2 S0 $count(0) S1 $count(1)]]
-  set low [gate mux4_2 ${prefix}_low $group [list A0 $low_case(0) A1 $low_case(1) A2 $low_case(2) S0 $count(0) S1 $count(1)]]
+  set low [gate mux4_2 ${prefix}_low $group [list A0 $low_case(0) A1 $low_case(1) A2 $low_case(2) A3 tie_low \
+    S0 $count(0) S1 $count(1)]]
   set high [gate mux4_2 ${prefix}_high $group [list A0 $high_case(0) A1 $high_case(1) A2 $high_case(2) A3 $c2 S0 $count(0) S1 $count(1)]]
   set borrow3 [gate mux2_2 ${prefix}_borrow3 $group [list A0 $high A1 $low S $count(2)]]
   set difference(0) [gate xor2_4 ${prefix}_bit0 $group [list A $count(0) B $c0]]
@@ -763,6 +790,7 @@ proc repair_with_spares {} {
     }
     if {$spare eq "NULL"} { error "no free spare buffer within reach of [$inst getName] at [to_micron $x] [to_micron $y] um" }
     set pins [unplug $inst]
+    puts "eco: repair_[expr {$::repair_count + 1}] on [join [lmap {pin net} $pins { expr {"$pin [$net getName]"} }] {, }]"
     odb::dbInst_destroy $inst
     release $spare repair_[incr ::repair_count]
     $spare setDoNotTouch 0
