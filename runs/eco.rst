@@ -1,6 +1,12 @@
 ECO revision: CTRL.dead_cap
 ===========================
 
+Release 2.0 changed the ECO script in four places, each recorded in runs/speed_grade.rst: the count
+correction at each bank is formed from terms of the static correction that the count bits select, a
+spare input that the patch leaves open goes back on its tie, far repair buffers are taken by the net's
+driver, and the new flop joins its chain at the next scan input where the chain's repeaters also drive
+logic. The paths from the configuration registers into the banks are timed over two cycles since then.
+
 Release 1.1: metal-only ECO
 ---------------------------
 

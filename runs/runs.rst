@@ -32,6 +32,19 @@ d5f480a  sign-off          +1.611   0.000    +0.124   0         0      467,750  
 244abba  ECO, sign-off     +0.372   0.000    +0.121   0         0      467,750      eco.rst
 bf72071  release, base     +1.611   0.000    +0.124   0         0      467,750      signoff_release.rst
 bf72071  release, ECO      +0.372   0.000    +0.121   0         0      467,750      signoff_release.rst
+trial    global route      +0.296   0.000    +0.150   0         --     --           speed_grade.rst
+trial    detailed route    +0.212   0.000    +0.123   0         0      --           speed_grade.rst
+trial    sign-off, 85 MHz  +0.367   0.000    +0.119   0         0      471,844      speed_grade.rst
+trial    ECO, routed       -0.284   --       +0.118   --        --     --           speed_grade.rst
+08f84ab  global placement  -0.728   --       --       --        --     491,919      speed_grade.rst
+08f84ab  clock tree        +0.404   0.000    +0.150   --        --     --           speed_grade.rst
+08f84ab  global route      +0.303   0.000    +0.150   0         --     --           speed_grade.rst
+08f84ab  detailed route    +0.252   0.000    +0.110   0         0      472,399      speed_grade.rst
+08f84ab  ECO, routed       +0.249   0.000    +0.109   0         0      472,399      speed_grade.rst
+08f84ab  release, base 75  +1.983   0.000    +0.116   0         0      472,399      signoff_release.rst
+08f84ab  release, base 85  +0.415   0.000    +0.116   0         0      472,399      signoff_release.rst
+08f84ab  release, ECO 75   +1.983   0.000    +0.115   0         0      472,399      signoff_release.rst
+08f84ab  release, ECO 85   +0.415   0.000    +0.115   0         0      472,399      signoff_release.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO
@@ -41,4 +54,9 @@ on it. The placement row of d5f480a is on placement estimates before repair, and
 taps and the spares. The release rows are the
 sign-off runs of both revisions rebuilt from a clean checkout by ``make signoff``, which gave the
 same figures.
+From release 2.0 on, the flow's stages and the trials are timed against the 85 MHz constraints
+(11.765 ns), and the release rows give each grade's sign-off. The trial rows are layouts of the working
+checkout between commits b7de99e and 08f84ab: the first 85 MHz base with a tree of clkbuf_16, and the
+ECO on a base with the resized kit before its new subtracters (speed_grade.rst). The placement row of
+08f84ab is on placement estimates before repair, with taps and spares in its area.
 The cell counts of the first synthesis at both bank counts are in bank_count.rst.

@@ -1,6 +1,102 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+Commit 08f84ab was cloned into an empty folder, with an empty ``build/``, and one command rebuilt both
+revisions from the RTL to GDS and judged them at both speed grades::
+
+  make signoff SIGNOFF_ARGS=--record
+
+It took 55 minutes (23:53 to 00:50 UTC): the base layout with its spares, closed against the 85 MHz
+constraints, the metal-only ECO layout on the base layout's routed database, the whole sign-off runs
+of ``signoff/eland_prf.toml`` and ``signoff/eland_prf_85.toml`` side by side (7 cores each), the base
+revision's own checks, the same for ``signoff/eland_prf_eco.toml`` and ``signoff/eland_prf_85_eco.toml``
+and the ECO revision's own checks. All 22 steps passed. Its whole output is in
+``signoff_excerpts/make_signoff_release.txt``; the last lines are::
+
+  PASS revision base at 75 MHz: sign-off
+  PASS revision base at 85 MHz: sign-off
+  PASS revision base: layout and own checks
+  PASS revision eco at 75 MHz: sign-off
+  PASS revision eco at 85 MHz: sign-off
+  PASS revision eco: layout and own checks
+  22 passed, 0 failed
+
+The recorded figures are committed in ``runs/signoff.csv`` (rows ``eland_prf``, ``eland_prf_85``,
+``eland_prf_eco`` and ``eland_prf_85_eco``). The layouts equal those of the candidates in
+runs/speed_grade.rst, built with the same commit's flow in the working checkout: the flow's slacks,
+the clock figures and the ECO's log are the same to the last digit. The pictures in ``runs/`` were
+drawn by this run.
+
+Release bars
+~~~~~~~~~~~~
+
+Then, in the same checkout and on the same build, each configuration was run once more with the
+release bars, 7 cores each, two side by side (00:50 to 01:40 UTC)::
+
+  signoff run signoff/eland_prf.toml --release -j 7 --out build/signoff/release
+  signoff run signoff/eland_prf_85.toml --release -j 7 --out build/signoff/release_85
+  signoff run signoff/eland_prf_eco.toml --release -j 7 --out build/signoff/release_eco
+  signoff run signoff/eland_prf_85_eco.toml --release -j 7 --out build/signoff/release_85_eco
+
+All four ended ``SIGNOFF PASS``, with the ``record`` check comparing each run against the recorded
+figures (20 of 20 items in each). Their whole output, with every note, is in
+``signoff_excerpts/eland_prf_release.txt``, ``eland_prf_85_release.txt``, ``eland_prf_eco_release.txt``
+and ``eland_prf_85_eco_release.txt``::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS eland_prf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS eland_prf_85: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  PASS  frozen       9 of 9 items passed, 231 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS eland_prf_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS eland_prf_85_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+In the ECO configurations the frozen check kept ports, pins, pin order, outline, placement, clock tree,
+base layers, met5 and via4 with no change and no ``except`` entry.
+
+Figures
+~~~~~~~
+
+======================================  ==================  ==================  ==================
+figure                                  base revision       ECO revision        source
+======================================  ==================  ==================  ==================
+setup slack, func, ss, 75 MHz           +1.983 ns           +1.983 ns           sign-off
+setup slack, func, ss, 85 MHz           +0.415 ns           +0.415 ns           sign-off
+setup slack, shift, ss                  +17.113 ns          +17.113 ns          sign-off
+hold slack, worst corner (ff)           +0.116 ns           +0.115 ns           sign-off
+clock insertion at ss, worst / mean     3.288 / 3.174 ns    3.289 / 3.177 ns    check_clock, clocks
+clock skew at ss                        0.376 ns            0.375 ns            check_clock
+clock slew at tt, worst                 0.139 ns            0.139 ns            check_clock
+worst SRAM input slew, ss / ff          0.083 / 0.042 ns    0.083 / 0.042 ns    check_sram_slew
+static drop per rail, 75 / 85 MHz       0.27% / 0.28%       0.27% / 0.28%       sign-off (ir)
+power, 75 / 85 MHz                      101.1 / 107.5 mW    101.1 / 107.5 mW    sign-off (power)
+cells at synthesis                      25,305              25,381              sign-off (size)
+cells after routing                     42,323              42,323              sign-off (placement)
+cell area after routing                 472,399 um2         472,399 um2         sign-off
+cells added by repair                   13,371              --                  cell_origins
+cells added, removed, resized, moved    --                  0, 0, 0, 0          check_eco_changes,
+                                                                                sign-off (frozen)
+spares used                             --                  288 of 2235         check_eco_changes
+GDS layers that differ                  --                  mcon, met1 to 4,    compare_gds_layers
+                                                            via to via3
+registers, RTL / netlist                8816 / 8818         8817 / 8818         check_equivalence
+scan chains 0 to 6                      1205 to 1206        1205 to 1206        check_scan_shift
+======================================  ==================  ==================  ==================
+
+The mean insertion is the sign-off ``clocks`` figure over the flops at the ports, and the worst is over
+every flop, from ``make check_clock``. Power and drop at 85 MHz come from the workload run at 11.765 ns.
+The worst setup path of both revisions at both grades is lane 1's credit loop (runs/speed_grade.rst).
+The base's register count comes from ``make check_equivalence`` in CI on the placed netlist.
+
+What the sign-off runs do not judge, from their notes: the SRAMs are black boxes to DRC and LVS, DRC
+leaves out density, power leaves out glitches (activity from a run without cell delays), the crossings
+check judges structure in the functional mode only, the drop is static with ideal supplies at the strap
+ends, and the router's checker skips some LEF58_ENCLOSURE rules.
+
 Release 1.1
 -----------
 
@@ -13,7 +109,7 @@ It took 48 minutes (18:38 to 19:26 UTC): the base layout with its spares, the me
 the base layout's routed database, the whole sign-off run of ``signoff/eland_prf.toml`` and of
 ``signoff/eland_prf_eco.toml`` (both modes, ss, tt and ff, 10 cores each, one after the other), and the
 project's own checks on each revision, the GDS layer comparison among them. All 18 steps passed. Its
-whole output is in ``signoff_excerpts/make_signoff_release.txt``; the last lines are::
+whole output is in ``signoff_excerpts/make_signoff_release.txt`` at commit 4b947b3; the last lines are::
 
   PASS signoff_eco
   PASS check_eco_changes
@@ -44,7 +140,8 @@ release bars, 7 cores each, side by side (19:32 to 20:00 UTC)::
 
 Both ended ``SIGNOFF PASS``, with the ``record`` check comparing the run against the recorded figures
 (19 of 19 items in each). Their whole output, with every note, is in
-``signoff_excerpts/eland_prf_release.txt`` and ``signoff_excerpts/eland_prf_eco_release.txt``::
+``signoff_excerpts/eland_prf_release.txt`` and ``signoff_excerpts/eland_prf_eco_release.txt`` at commit
+4b947b3::
 
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS eland_prf: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -104,6 +104,55 @@ the spare stage or in the ECO script.
   the repeaters serve the chain alone, and otherwise the next flop's scan input takes the new flop's
   output directly. The four-state run of the ECO netlist had shown the same fault (no hit taken).
 
+Before and after
+----------------
+
+Release 1.1 from its release run at 75 MHz, and release 2.0 from its release run (commit 08f84ab) at
+both grades on one database per revision. Sign-off's figures are those of ``runs/signoff.csv``.
+
+=========================================  ==============  ==============  ==============  =====================
+figure                                     1.1, 75 MHz     2.0, 75 MHz     2.0, 85 MHz     run
+=========================================  ==============  ==============  ==============  =====================
+base setup at ss, func                     +1.611 ns       +1.983 ns       +0.415 ns       sign-off slack
+base hold, worst (ff)                      +0.124 ns       +0.116 ns       +0.116 ns       sign-off slack
+base setup at ss, shift                    +16.838 ns      +17.113 ns      +17.113 ns      sign-off slack
+ECO setup at ss, func                      +0.372 ns       +1.983 ns       +0.415 ns       sign-off slack
+ECO hold, worst (ff)                       +0.121 ns       +0.115 ns       +0.115 ns       sign-off slack
+ECO update loop at ss, sign-off            --              +2.086 ns       +0.518 ns       eco_path_groups.tcl
+ECO update loop at ss, flow                +1.488 ns       --              +0.439 ns       eco_layout.log
+ECO configuration paths, sign-off          +0.372 ns       +12.865 ns      +9.729 ns       eco_path_groups.tcl
+ECO configuration paths, flow              +0.222 ns       --              +9.546 ns       eco_layout.log
+clock insertion at ss, worst / mean        3.133 / 3.072   3.288 / 3.174   as 75 MHz       check_clock, clocks
+clock skew at ss                           0.318 ns        0.376 ns        as 75 MHz       check_clock
+placed utilization (cells and macros)      50.5%           50.6%           as 75 MHz       sign-off placement
+cells after routing                        41,647          42,323          as 75 MHz       sign-off placement
+cells added by repair                      13,921          13,371          as 75 MHz       make cell_origins
+  rebuffering                              10,334          10,786
+  slew and load                            1,156           1,128
+  hold                                     463             411
+  remapping                                1,793           873
+  port buffers                             175             173
+clock tree cells                           1,167           1,866           as 75 MHz       make cell_origins
+global route overflow                      0               0               as 75 MHz       5_1_grt.log
+spare cells, area                          2,466, 19,270   2,541, 20,440   as 75 MHz       spare stage
+spares used by the ECO                     238 of 2165     288 of 2235                     check_eco_changes
+power                                      101.2 mW        101.1 mW        107.5 mW        sign-off power
+static drop per rail                       0.27%           0.27%           0.28%           sign-off ir
+=========================================  ==============  ==============  ==============  =====================
+
+The sign-off figures of the ECO's two path groups were read by flow/eco_path_groups.tcl on the
+database and slow-corner parasitics that sign-off wrote for ``eland_prf_85_eco`` in the release run,
+with the constraints of each grade (the 75 MHz configuration times the same database). The flow's
+figures are those of the ECO stage, which times against the 85 MHz constraints alone. In 1.1 the
+configuration paths were the ECO's worst paths in one cycle; they now have two, and both revisions'
+worst path at either grade is the same: lane 1's credit loop, from ``u_candidate_buffer.count[0]`` to
+``u_output.credit[3]`` (+0.415 ns at 85 MHz, +1.983 ns at 75 MHz).
+
+The repair counts of 1.1 come from its final DEF, rebuilt from bf72071 and read by flow/cell_origins.py.
+The global route left 32 gcell edges over their adjusted capacity, each with free tracks, as in 1.1,
+and detailed routing ended with no violation. The power at 85 MHz comes from the same workload run at
+11.765 ns, and the drop with it.
+
 What was run and what was not
 -----------------------------
 
