@@ -48,7 +48,7 @@ clkbuf_16, six reserve buffers per anchor              3.69 ns (routed)  8 to 9 
                                                                                      1326 to 1914 to
                                                                                      1570 to 2013 um
 clkinv_16, same placement                              2.62 ns (CTS)     10
-clkinv_16, release placement                           3.29 ns (routed)  see below
+clkinv_16, release placement                           3.29 ns (routed)  9 to 12
 =====================================================  ================  ==========  =====================
 
 With buffers, each stage of the tree is two inverters, and the long hops of this die (the clock enters
