@@ -152,19 +152,45 @@ module eland_bank
   );
 
   // PAGE VALID FLOPS
+  // The flags of a page are held in groups of 16, each behind a clock gate that opens only when the
+  // page is cleared or an update writes into the group. A flag is set by its first update and
+  // cleared with its page, so most of them hold their value for long stretches; clocked every cycle,
+  // the 256 flags of a bank took about 1 mW at 85 MHz in the power table of the release 2.0 layout.
+  localparam int VALID_GROUP_BITS = 4;
+  localparam int VALID_GROUP_SIZE = 1 << VALID_GROUP_BITS;
+  localparam int VALID_GROUPS = PAGE_PATTERNS / VALID_GROUP_SIZE;
+
   logic [1:0][PAGE_PATTERNS-1:0] page_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      page_valid <= '0;
-    end else begin
-      for (int page = 0; page < 2; page++) begin
-        if (write_close && (write_close_page == 1'(page))) begin
-          page_valid[page] <= '0;
-        end else if (write_update && (write_page == 1'(page))) begin
-          page_valid[page][write_local] <= 1'b1;
+  for (genvar page = 0; page < 2; page++) begin : g_valid_page
+    for (genvar group = 0; group < VALID_GROUPS; group++) begin : g_valid_group
+      logic                        clear;
+      logic                        set;
+      logic                        valid_clk;
+      logic [VALID_GROUP_SIZE-1:0] flags;
+
+      assign clear = write_close && (write_close_page == 1'(page));
+      assign set = write_update && (write_page == 1'(page))
+        && (write_local[LOCAL_BITS-1:VALID_GROUP_BITS] == (LOCAL_BITS - VALID_GROUP_BITS)'(group));
+
+      eland_clock_gate u_valid_gate (
+        .clk         (clk),
+        .enable      (clear || set),
+        .test_enable (scan_en),
+        .gated_clk   (valid_clk)
+      );
+
+      always_ff @(posedge valid_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          flags <= '0;
+        end else if (clear) begin
+          flags <= '0;
+        end else if (set) begin
+          flags[write_local[VALID_GROUP_BITS-1:0]] <= 1'b1;
         end
       end
+
+      assign page_valid[page][group * VALID_GROUP_SIZE +: VALID_GROUP_SIZE] = flags;
     end
   end
 
