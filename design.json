@@ -69,7 +69,8 @@
       "+test=reset_random",
       "+test=control",
       "+test=errors",
-      "+test=review"
+      "+test=review",
+      "+test=backpressure +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
