@@ -123,10 +123,10 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha
 		openroad -no_init -exit flow/layout_image.tcl > $(FLOW)/logs/layout_image.log 2>&1
 
 # CLOCK TREE
-# Detailed placement, the tree from flow/clock_trunk.tcl and the repair after it.
+# Detailed placement, the tree from flow/clock_distribution.tcl and the repair after it.
 LOGS := $(FLOW)/logs/sky130hd/eland_prf/base
 CTS_INPUTS := flow/resize_pre.tcl flow/test_controls.tcl flow/detail_place_pre.tcl flow/tie_padding.tcl \
-	flow/clock_trunk.tcl flow/sram_clocks.tcl flow/post_cts.tcl flow/stage_report.tcl flow/check_clock.tcl
+	flow/clock_distribution.tcl flow/clock_balance.tcl flow/sram_clocks.tcl flow/post_cts.tcl flow/stage_report.tcl flow/check_clock.tcl
 
 # $(call stage_report,stage,its constraints,parasitics): slack at both corners, cells and utilization
 stage_report = DB_IN=$(RESULTS)/$(1).odb SDC=$(RESULTS)/$(2) VIEWS=$(VIEWS) PARASITICS=$(3) \
@@ -233,6 +233,23 @@ check_clock_selftest: $(RESULTS)/4_cts.odb
 .PHONY: cell_origins
 cell_origins: $(FINAL_GDS)
 	python3 flow/cell_origins.py $(FINAL_DEF)
+
+# POWER BY SHARE
+# Sign-off's per-instance power of a revision's 85 MHz run, split by share with the clock network's
+# levels (flow/clock_structure.tcl, flow/power_shares.py). Run after that sign-off run.
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+.PHONY: power_shares power_shares_eco
+power_shares_report = mkdir -p $(CHECKS)/power_$(1) && \
+	DB_IN=$(2) OUT=$(CHECKS)/power_$(1) $(call layout_script,flow/clock_structure.tcl) > $(CHECKS)/power_$(1)/structure.log 2>&1 \
+	|| { tail -20 $(CHECKS)/power_$(1)/structure.log; exit 1; }; \
+	grep "^clock structure" $(CHECKS)/power_$(1)/structure.log; \
+	python3 flow/power_shares.py $(4)/power/instances.tsv $(3) $(CHECKS)/power_$(1)/clock_cells.tsv $(PLATFORM_LEF) $(VIEWS)/*.lef
+
+power_shares: $(FINAL_GDS)
+	@$(call power_shares_report,base,$(RESULTS)/6_final.odb,$(FINAL_DEF),$(BUILD)/signoff/eland_prf_85)
+
+power_shares_eco:
+	@$(call power_shares_report,eco,$(ECO_RESULTS)/6_final.odb,$(ECO_FINAL_DEF),$(BUILD)/signoff/eland_prf_85_eco)
 
 # SRAM INPUT SLEW
 # The worst routed slew at the SRAMs' address, data, mask and select inputs, one corner at a time.

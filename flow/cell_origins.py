@@ -10,12 +10,12 @@ ORIGINS = [
     ("hold", r"^hold\d"),
     ("remapping", r"^remap\d"),
     ("port buffers", r"^(input|output)\d"),
-    ("clock tree", r"^(clk(buf|load|inv)|sram_clock_delay)"),
+    ("clock tree", r"^(clk(buf|load|inv)|sram_clock_delay|clock_(entry|root|node|tap))"),
     ("antenna", r"^(ANTENNA_|antbuf|antload)"),
     ("spares", r"^spare_"),
     ("taps", r"^TAP_"),
     ("fill", r"^FILLER_"),
-    ("synthesis", r"^(_\d+_|[a-z_]+\[|g_|u_|clock_trunk_)"),
+    ("synthesis", r"^(_\d+_|[a-z_]+\[|g_|u_)"),
 ]
 
 counts = {name: 0 for name, _ in ORIGINS}

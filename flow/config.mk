@@ -65,15 +65,14 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/resize_pre.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_pre.tcl
 
 # CLOCK TREE
-# flow/clock_trunk.tcl puts the buffer at the clock pin. The tree builder balances the rest,
-# clock gates and SRAM clock pins included, within a skew that leaves room for routing. Timing is
-# repaired after the tree by flow/post_cts.tcl, against the constraints read again.
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
-# The tree is built of clkinv_16, in leaf clusters of up to 32 sinks within 100 um. An inverter stage
-# drives the long hops of this die with half the cells of a buffer stage: on the 85 MHz placement a
-# tree of clkbuf_16 reached the latest flops at 3.65 ns at ss and one of clkinv_16 at 2.62 ns, while
-# the stock mix took 17 or 18 levels and 4.18 ns. The layout tool's own options for the tree (skew
-# limit, slew aim, no timing-driven skew) stand in tools/tools.mk.
+# flow/clock_distribution.tcl lays out the upper levels, from the clock pin to 16 taps over the sink
+# clusters, and moves the clock gates next to their flops. The tree builder makes the leaf tree of each
+# tap, flops, clock gates and SRAM clock pins, and flow/post_cts.tcl balances the taps against one
+# another and repairs timing against the constraints read again.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_distribution.tcl
+# The leaf trees are built of clkinv_16, in clusters of up to 32 sinks within 100 um. An inverter stage
+# drives the long hops of this die with half the cells of a buffer stage. The layout tool's own options
+# for the tree (skew limit, slew aim, no timing-driven skew) stand in tools/tools.mk.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -tree_buf sky130_fd_sc_hd__clkinv_16 \
   -sink_clustering_size 32 -sink_clustering_max_diameter 100 $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -8,6 +8,7 @@ source $::env(FLOW_CONSTRAINTS)
 source [file dirname [info script]]/test_controls.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file dirname [info script]]/clock_balance.tcl
 source [file dirname [info script]]/sram_clocks.tcl
 
 # REPAIR
