@@ -249,12 +249,18 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
+set buffer_reach 100.0   ;# um from the driver
+set kit_reach 60.0
 proc spare_buffer {net size x y} {
   set key [string map {\\ ""} [$net getName]]
   if {[dict exists $::kit_buffers $key]} {
+    # A kit buffer of the net serves only a place near it.
     foreach name [dict get $::kit_buffers $key] {
       set inst [$::block findInst $name]
-      if {$inst ne "NULL" && [is_free $inst] && [size_of [[$inst getMaster] getName]] >= $size} { return $inst }
+      if {$inst ne "NULL" && [is_free $inst] && [size_of [[$inst getMaster] getName]] >= $size &&
+          [distance $inst $x $y] < $::kit_reach * $::dbu} {
+        return $inst
+      }
     }
   }
   set spare [nearest_spare buf $x $y $size [expr {$size > 4}]]
@@ -780,17 +786,24 @@ proc repair_with_spares {} {
     set spare [spare_buffer $net [size_of $master] $x $y]
 
     # A spare far from the place that repair chose is taken by the net's driver instead, if one stands
-    # closer there, so that the driver sees a short wire and the buffer drives the long one.
+    # closer there, so that the driver sees a short wire and the buffer drives the long one. A place
+    # farther from the driver keeps its own spare, since a buffer moved back to the driver would drive
+    # the whole wire (0.83 ns of slew over 860 um from the register block to the banks).
     if {$spare ne "NULL" && [distance $spare $x $y] > 40 * $::dbu && [$net getFirstOutput] ne "NULL"} {
       lassign [location [[$net getFirstOutput] getInst]] driver_x driver_y
       set by_driver [spare_buffer $net [size_of $master] $driver_x $driver_y]
-      if {$by_driver ne "NULL" && [distance $by_driver $driver_x $driver_y] < [distance $spare $x $y]} {
+      set reach [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$by_driver ne "NULL" && [distance $by_driver $driver_x $driver_y] < [distance $spare $x $y] &&
+          $reach < $::buffer_reach * $::dbu} {
         set spare $by_driver
       }
     }
     if {$spare eq "NULL"} { error "no free spare buffer within reach of [$inst getName] at [to_micron $x] [to_micron $y] um" }
     set pins [unplug $inst]
-    puts "eco: repair_[expr {$::repair_count + 1}] on [join [lmap {pin net} $pins { expr {"$pin [$net getName]"} }] {, }]"
+    lassign [location $spare] spare_x spare_y
+    puts [format "eco: repair_%d on %s, %s at %.0f %.0f um for %.0f %.0f um" [expr {$::repair_count + 1}] \
+      [join [lmap {pin net} $pins { expr {"$pin [$net getName]"} }] {, }] [$spare getName] \
+      [to_micron $spare_x] [to_micron $spare_y] [to_micron $x] [to_micron $y]]
     odb::dbInst_destroy $inst
     release $spare repair_[incr ::repair_count]
     $spare setDoNotTouch 0
