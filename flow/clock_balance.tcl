@@ -1,14 +1,16 @@
 # TAP BALANCE
 # The tree builder balances the sinks of each tap among themselves, but not one tap against another,
 # since the taps are the design's own cells. A tap whose latest sink comes more than the tolerance
-# before the latest sink of all gets delay cells behind it, each the choice of the list that brings
-# it nearest to that time.
+# before the latest sink of all gets delay cells in front of it, each the choice of the list that
+# brings it nearest to that time without passing it by more than the overshoot. A tap that no cell
+# of the list serves so stays as it is, within the smallest cell's delay of the latest.
 set tap_tolerance 0.12   ;# ns
 set tap_delays {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-set tap_stages 3   ;# delay cells behind one tap at most
+set tap_stages 3   ;# delay cells in front of one tap at most
+set tap_overshoot 0.03   ;# ns
 
 proc tap_arrival {pin} {
   with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
@@ -67,7 +69,7 @@ dict for {tap pins} $tap_sinks { dict set latest $tap [tap_latest $pins] }
 set target [tcl::mathfunc::max {*}[dict values $latest]]
 puts [format "tap balance: %d taps, latest sink at %.3f ns at the slow corner" [dict size $tap_sinks] $target]
 
-# A delay cell goes in front of the tap, where it drives the tap's input alone.
+# A delay cell goes in front of a cell, where it drives that cell's clock input alone.
 proc tap_delay {tap_inst master index} {
   return [clock_delay_before $tap_inst $master $index]
 }
@@ -80,19 +82,43 @@ proc clock_delay_before {tap_inst master index} {
   set input [$tap_inst findITerm A]
   if {$input eq "NULL"} { set input [$tap_inst findITerm CLK] }
   set feed [$input getNet]
-  # The tap and its feeding net are kept from repair, which also bars new connections for the moment.
+  # The taps and their feeding nets are kept from repair, which also bars new connections for the moment.
+  set feed_held [$feed isDoNotTouch]
+  set cell_held [$tap_inst isDoNotTouch]
   $feed setDoNotTouch 0
   $tap_inst setDoNotTouch 0
   [$inst findITerm A] connect $feed
   $input disconnect
   $input connect $net
   [$inst findITerm X] connect $net
-  $feed setDoNotTouch 1
-  $tap_inst setDoNotTouch 1
+  $feed setDoNotTouch $feed_held
+  $tap_inst setDoNotTouch $cell_held
   lassign [$tap_inst getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $name
+}
+
+# A delay cell taken out again: its loads go back on the net that feeds it.
+proc clock_delay_remove {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set feed [[$inst findITerm A] getNet]
+  set net [[$inst findITerm X] getNet]
+  set feed_held [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $feed
+    $load setDoNotTouch $held
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  $feed setDoNotTouch $feed_held
 }
 
 set added 0
@@ -107,10 +133,15 @@ dict for {tap pins} $tap_sinks {
       replace_cell [get_cells $cell] [get_lib_cells */$master]
       estimate_parasitics -placement
       set trial [tap_latest $pins]
-      if {$best eq "" || abs($target - $trial) < abs($target - $best_time)} {
+      if {$trial <= $target + $tap_overshoot && ($best eq "" || $trial > $best_time)} {
         set best $master
         set best_time $trial
       }
+    }
+    if {$best eq ""} {
+      clock_delay_remove $cell
+      estimate_parasitics -placement
+      break
     }
     replace_cell [get_cells $cell] [get_lib_cells */$best]
     set_dont_touch [get_cells $cell]
@@ -124,11 +155,28 @@ dict for {tap pins} $tap_sinks {
 puts "tap balance: $added delay cells added"
 
 # LEAF BALANCE
-# Within a tap, the flops of a leaf can still come well before those of the deepest gated branches. A
-# leaf driver, buffer or clock gate, whose latest sink comes more than the window before the latest
-# sink of all gets a delay cell in front of it, the one that brings it nearest to the middle of the
-# window. The window leaves about 0.25 ns of the skew limit to routing.
-set leaf_window 0.4   ;# ns
+# The tree builder sizes its leaf drivers for the slowest branch of its tap, so most can be smaller:
+# each is taken to the smallest size of its kind that keeps the slew aim at its sinks and its latest
+# sink no later than the latest of all. That lowers the load on the nets above the leaves, which
+# switch every cycle. A leaf driver whose latest sink still comes more than the window before the
+# latest of all, or a clock gate that early, then gets a delay cell in front of it, the one that
+# brings it nearest to the middle of the window. The window leaves about 0.15 ns of the skew limit
+# to routing.
+set leaf_window 0.5   ;# ns
+set leaf_slew 0.17    ;# ns at the slow corner, which gave up to 0.13 ns at tt
+set leaf_kinds {sky130_fd_sc_hd__clkinv sky130_fd_sc_hd__clkbuf sky130_fd_sc_hd__inv sky130_fd_sc_hd__buf}
+
+proc leaf_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    with_output_to_variable text { report_slews -scenes slow -digits 4 $pin }
+    foreach value [regexp -all -inline {[0-9.]+:[0-9.]+} $text] {
+      set worst [expr {max($worst, [lindex [split $value :] 1])}]
+    }
+  }
+  return $worst
+}
+
 set leaf_sinks {}
 foreach pair $sink_pairs {
   lassign $pair iterm pin
@@ -138,28 +186,60 @@ foreach pair $sink_pairs {
     dict lappend leaf_sinks [$driver getName] $pin
   }
 }
+set leaf_sized 0
 set leaf_added 0
 dict for {leaf pins} $leaf_sinks {
   set before [tap_latest $pins]
-  if {$target - $before <= $leaf_window} continue
   set aim [expr {$target - $leaf_window / 2}]
-  set cell [clock_delay_before [$block findInst $leaf] [lindex $tap_delays 0] 0]
-  set best ""
-  foreach master $tap_delays {
-    replace_cell [get_cells $cell] [get_lib_cells */$master]
-    estimate_parasitics -placement
-    set trial [tap_latest $pins]
-    if {$best eq "" || abs($aim - $trial) < abs($aim - $best_time)} {
-      set best $master
-      set best_time $trial
-    }
+  set inst [$block findInst $leaf]
+  set now $before
+
+  # the smallest size that keeps the slew and the latest sink
+  set master [[$inst getMaster] getName]
+  set kind ""
+  foreach candidate $leaf_kinds {
+    if {[regexp "^${candidate}_(\\d+)$" $master -> drive]} { set kind $candidate }
   }
-  replace_cell [get_cells $cell] [get_lib_cells */$best]
-  set_dont_touch [get_cells $cell]
-  set_dont_touch [get_nets ${cell}_net]
-  estimate_parasitics -placement
-  puts [format "leaf balance: %-40s latest sink from %.3f to %.3f ns" $leaf $before $best_time]
-  incr leaf_added
+  if {$kind ne "" && ![$inst isDoNotTouch]} {
+    set best $master
+    foreach smaller {1 2 4 8} {
+      if {$smaller >= $drive || [[ord::get_db] findMaster ${kind}_$smaller] eq "NULL"} continue
+      replace_cell [get_cells $leaf] [get_lib_cells */${kind}_$smaller]
+      set trial [tap_latest $pins]
+      if {[leaf_slew $pins] <= $leaf_slew && $trial <= $target} {
+        set best ${kind}_$smaller
+        set now $trial
+        break
+      }
+    }
+    replace_cell [get_cells $leaf] [get_lib_cells */$best]
+    if {$best ne $master} { incr leaf_sized }
+  }
+  if {$target - $now <= $leaf_window} {
+    if {$now != $before} { puts [format "leaf balance: %-40s latest sink from %.3f to %.3f ns" $leaf $before $now] }
+    continue
+  }
+
+  if {$target - $now > $leaf_window} {
+    set cell [clock_delay_before $inst [lindex $tap_delays 0] 0]
+    set best ""
+    foreach master $tap_delays {
+      replace_cell [get_cells $cell] [get_lib_cells */$master]
+      estimate_parasitics -placement
+      set trial [tap_latest $pins]
+      if {$best eq "" || abs($aim - $trial) < abs($aim - $best_time)} {
+        set best $master
+        set best_time $trial
+      }
+    }
+    replace_cell [get_cells $cell] [get_lib_cells */$best]
+    set_dont_touch [get_cells $cell]
+    set_dont_touch [get_nets ${cell}_net]
+    estimate_parasitics -placement
+    set now $best_time
+    incr leaf_added
+  }
+  puts [format "leaf balance: %-40s latest sink from %.3f to %.3f ns" $leaf $before $now]
 }
-puts "leaf balance: $leaf_added delay cells added"
+puts "leaf balance: $leaf_sized drivers taken smaller, $leaf_added delay cells added"
 global_connect
