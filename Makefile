@@ -361,7 +361,7 @@ ci:
 	$(MAKE) --no-print-directory place > $(CI)/place.log 2>&1; report place $$?; \
 	for target in check_floorplan check_floorplan_selftest check_place_selftest check_equivalence \
 		check_scan_shift check_scan_shift_selftest check_four_state check_four_state_selftest \
-		eco_source eco_compare eco_compare_selftest check_config_paths; do \
+		eco_source eco_compare eco_compare_selftest frozen_compare frozen_compare_selftest check_config_paths; do \
 		$(MAKE) --no-print-directory $$target > $(CI)/$$target.log 2>&1; report $$target $$?; done; \
 	wait $$function_job; report signoff_function $$?; \
 	for name in $(filter-out eland_prf,$(CONFIGURATIONS)); do \
@@ -669,3 +669,4 @@ clean_handoff:
 include eco/eco.mk
 include eco/layout.mk
 include eco/compare.mk
+include tb/frozen_compare.mk
