@@ -160,9 +160,9 @@ puts "tap balance: $added delay cells added"
 # sink no later than the latest of all. That lowers the load on the nets above the leaves, which
 # switch every cycle. A leaf driver whose latest sink still comes more than the window before the
 # latest of all, or a clock gate that early, then gets a delay cell in front of it, the one that
-# brings it nearest to the middle of the window. The window leaves about 0.15 ns of the skew limit
-# to routing.
-set leaf_window 0.5   ;# ns
+# brings it nearest to the middle of the window. At 0.5 ns a port register of lane 1 came 0.35 ns
+# before the mean arrival at ss, against 0.3 ns allowed.
+set leaf_window 0.4   ;# ns
 set leaf_slew 0.17    ;# ns at the slow corner, which gave up to 0.13 ns at tt
 set leaf_kinds {sky130_fd_sc_hd__clkinv sky130_fd_sc_hd__clkbuf sky130_fd_sc_hd__inv sky130_fd_sc_hd__buf}
 
