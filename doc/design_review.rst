@@ -60,3 +60,19 @@ Budgets that were recomputed and found to hold:
 - The SRAM read window is about 4.35 ns rather than 5 ns, and the filter and read data register fit in it.
 - Clock insertion is expected at 3.0 to 3.2 ns against 3.5 ns.
 - The 6 mW added per SRAM to its own figure of about 2.9 mW makes the IR budget conservative.
+
+Release 2.1: power recovery at both grades
+-------------------------------------------
+
+The plan for lowering the block's power on the 2.0 layouts was checked by reading and arithmetic on the
+2.0 power table. Its rows carry their own numbers P1 to P5.
+
+.. csv-table::
+   :header: "id", "failing case", "severity", "fix", "covered by"
+   :widths: 4, 40, 7, 29, 20
+
+   "P1", "A first goal of 104.0 mW was not budgeted. A net's switching power is charged to its driver, so removing a repeater saves only its input and its internal power; buffers on scan enable and resets switch nothing in the workload; most of the clock tree's power is leaf load that any upper structure must still drive.", "high", "The goal is 105.0 mW, and the power is split by share, internal and switching, from sign-off's per-instance table (flow/power_shares.py). That table showed the 1,024 page valid flops clocked every cycle for 4.11 mW while their outputs switched 0.002 mW, so they were put behind clock gates in groups of 16 (an RTL change for power, which passes the bench and the port comparison).", "sign-off power and goals at 85 MHz on both revisions; the table by share before and after in runs/power_recovery.rst"
+   "P2", "Buffering only the last stage before an SRAM pin fails where the net goes round a macro: a buf_4 driving 1 mm of met4 gives about 0.69 ns of slew at ss, and a loop cell of drive 1 or 2 over 1 ns.", "high", "No repair class was changed, so the SRAM pins keep their repeaters and the 0.10 ns limit is held as in 2.0.", "sign-off electrical and slack at 85 MHz; make check_sram_slew"
+   "P3", "Downsizing after routing spends slack that the metal-only ECO needs, because the base timer sees the ECO kit tied and the ECO may resize no cell.", "medium", "No slack recovery stage is in the flow: the layout tool's power recovery, tried with the cells of the ECO's paths held, changed no cell. The ECO is run on each candidate base, and a base is accepted only when its trial ECO meets its paths at both grades (a base with a tree of clkinv_8 was refused on its trial ECO).", "the ECO revision's sign-off at both grades; the ECO path groups in runs/power_recovery.rst"
+   "P4", "The power figure can fall while sustained power does not, for example with a gate that closes only when nothing is queued, or a narrower window.", "medium", "The workload run, mode, corner and whole-run window are fixed in the locked limits. A page valid gate opens on every write into its group, so while the banks update every cycle 15 of the 16 groups of a page stay closed, and the gain is not one of idle time.", "sign-off power, with workload_ns and workload_energy_nj, in runs/power_recovery.rst"
+   "P5", "The ECO revision must meet the same goal with no cell changed, and its count correction switches on every update.", "medium", "The ECO revision's power is judged by its own sign-off at 85 MHz and recorded beside the base's.", "sign-off power and goals on eland_prf_85_eco"

@@ -15,8 +15,8 @@ Clocks
 =======  ==========  ===================================================  ==============================
 clock    period      enters                                               insertion delay at ss
 =======  ==========  ===================================================  ==============================
-clk      13.333 ns   south edge, about 1495 um from the west die edge,    at most 3.5 ns
-         or 11.765   into a clkbuf_16 at the pin
+clk      13.333 ns   south edge, about 1490 um from the west die edge,    at most 3.5 ns, 3.03 ns
+         or 11.765   into a clkinv_16 at the pin                          latest
 pclk     40 ns       south edge, beside clk                               about 1.5 ns
 =======  ==========  ===================================================  ==============================
 
@@ -24,8 +24,11 @@ The block comes in two speed grades of ``clk`` from the same layout: 75 MHz (13.
 (11.765 ns) at ss. Each revision is signed off at both, and every other figure of these notes holds for
 both. The two clocks are asynchronous, and every crossing between them is inside the block. In the scan
 shift mode both run at 40 ns. The chip's clock tree must deliver ``clk`` to the block's pin balanced
-with the other engines and the distributor, with the block's own insertion counted from the pin. Its
-mean and latest values at each corner are in runs/speed_grade.rst, and the timing views carry it.
+with the other engines and the distributor, with the block's own insertion counted from the pin. The
+block's upper clock levels are fixed cells from the pin to 16 taps over the middle channel
+(specification, section Clock tree and port budgets), so a change below the taps moves the insertion
+by the leaf levels only. Its mean and latest values at each corner are in runs/power_recovery.rst, and
+the timing views carry it.
 
 Resets
 ======

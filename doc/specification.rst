@@ -342,8 +342,9 @@ Test
   placement. ``scan_in`` is unused and ``scan_out`` is tied low in the RTL.
 - ``test_mode`` bypasses both reset synchronizers, so that the resets are controlled from their ports.
 - Clock gates are sky130_fd_sc_hd__sdlclkp with ``scan_en`` on the test enable (SCE), so gated flops shift.
-  FIFO, queue and skid-buffer entries, forwarding registers and configuration registers sit behind clock
-  gate wrappers.
+  FIFO, queue and skid-buffer entries, forwarding registers, configuration registers and the page valid
+  flops sit behind clock gate wrappers. The valid flops of a page are gated in groups of 16, and a group's
+  gate opens when its page is cleared or an update writes into the group.
 - In the shift mode both clocks run at 40 ns (25 MHz) and ``scan_en`` and ``test_mode`` are held at 1.
 
 Floorplan
@@ -448,17 +449,36 @@ Clock tree and port budgets
 ---------------------------
 
 The clock enters at the south edge in the gap between the south row's index and bank macros, about
-1495 um from the west die edge. A clkbuf_16 at the pin drives a met4 trunk of about 480 um north through
-the gap to the south edge of the middle channel, where the tree's root stands. The tree below it spreads
-along the channel to the flops, the clock gates and the sixteen SRAM clock pins, and balances them with
-one another. The SRAM clock pins come out ahead of the flops, so each one that leads the flops' mean
-arrival by more than 0.1 ns gets a delay cell after the tree is built. Insertion delay is the tightest
-clock budget, because it must match the other engines and the distributor.
+1490 um from the west die edge. The upper levels of the tree are laid out by a script from the sinks
+(flow/clock_distribution.tcl), and the tree builder makes the levels below them.
+
+- A clkinv_16 at the pin drives a trunk of about 1,100 um north through the gap and along the channel
+  to the root, a clkinv_16 at about (1268, 857) um.
+- The sinks (flops, clock gates and the sixteen SRAM clock pins) are split four ways twice, each time by
+  halving at the median of the longer extent, which gives 16 groups of 78 or 79 sinks. The root drives
+  four nodes, each a clkinv_16 at the mean of its four taps, and each tap, a clkinv_8 at the median of
+  its group, drives that group. Four inverting stages keep the clock's polarity.
+- Each clock gate is first moved to the median of the clock pins that it drives.
+- The tree builder makes the leaf tree of each tap and balances the branches behind the gates within
+  it. It takes the upper levels as the design's own cells and does not change them.
+- The taps are then balanced with one another: a tap whose latest sink comes more than 0.12 ns before
+  the latest sink of all gets delay cells in front of it, as long as they do not take it more than
+  0.03 ns past that time.
+- Every leaf driver is then taken to the smallest size of its kind that keeps a slew of 0.17 ns at ss
+  at its sinks and its latest sink no later than the latest of all, which lowers the load on the nets
+  above the leaves. A leaf driver or clock gate whose latest sink still comes more than 0.4 ns before
+  the latest of all gets a delay cell in front of it.
+- The SRAM clock pins come out ahead of the flops, so each one that leads the flops' mean arrival by
+  more than 0.1 ns gets a delay cell after the tree is built.
+
+Insertion delay is the tightest clock budget, because it must match the other engines and the
+distributor. The upper levels are fixed by the sinks' places, so a later change of the leaves moves the
+insertion by the leaf levels only.
 
 ==========================================  ==================================================
 item                                        budget
 ==========================================  ==================================================
-insertion delay at ss                       at most 3.5 ns, 3.0 to 3.2 ns expected
+insertion delay at ss                       at most 3.5 ns, at most 3.2 ns aimed at
 skew over flops and SRAM clock pins         0.7 ns
 uncertainty                                 0.4 ns setup, 0.05 ns hold
 derate                                      5% OCV, 10% more on the typical-only SRAM views
