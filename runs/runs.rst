@@ -45,6 +45,17 @@ trial    ECO, routed       -0.284   --       +0.118   --        --     --       
 08f84ab  release, base 85  +0.415   0.000    +0.116   0         0      472,399      signoff_release.rst
 08f84ab  release, ECO 75   +1.983   0.000    +0.115   0         0      472,399      signoff_release.rst
 08f84ab  release, ECO 85   +0.415   0.000    +0.115   0         0      472,399      signoff_release.rst
+b6007d1  clock tree        +0.306   0.000    +0.150   --        --     --           power_recovery.rst
+b6007d1  global route      +0.220   0.000    +0.150   0         --     --           power_recovery.rst
+b6007d1  detailed route    +0.166   0.000    +0.132   0         0      476,198      power_recovery.rst
+6c66c58  clock tree        +0.189   0.000    +0.150   --        --     --           power_recovery.rst
+6c66c58  global route      +0.154   0.000    +0.150   0         --     --           power_recovery.rst
+6c66c58  detailed route    +0.093   0.000    +0.136   0         0      477,708      power_recovery.rst
+6c66c58  ECO, routed       +0.093   0.000    +0.136   0         0      477,708      power_recovery.rst
+6c66c58  release, base 75  +1.802   0.000    +0.130   0         0      477,708      signoff_release.rst
+6c66c58  release, base 85  +0.234   0.000    +0.130   0         0      477,708      signoff_release.rst
+6c66c58  release, ECO 75   +1.802   0.000    +0.130   0         0      477,708      signoff_release.rst
+6c66c58  release, ECO 85   +0.234   0.000    +0.130   0         0      477,708      signoff_release.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO
@@ -60,3 +71,5 @@ checkout between commits b7de99e and 08f84ab: the first 85 MHz base with a tree 
 ECO on a base with the resized kit before its new subtracters (speed_grade.rst). The placement row of
 08f84ab is on placement estimates before repair, with taps and spares in its area.
 The cell counts of the first synthesis at both bank counts are in bank_count.rst.
+The rows of b6007d1 are run A of power_recovery.rst, the gated page valid flags with the 2.0 tree, and
+those of 6c66c58 the designed tree (B11) and the release 2.1 runs.

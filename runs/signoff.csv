@@ -3,71 +3,71 @@ eland_prf,bench_bank_updates_per_kcycle,1000
 eland_prf,bench_hits_per_kcycle,1000
 eland_prf,bench_road_latency_cycles,11
 eland_prf,bench_unequal_hits_per_kcycle,623
-eland_prf,cell_area_um2,472399
+eland_prf,cell_area_um2,477708
 eland_prf,core_area_um2,4.78837e+06
 eland_prf,die_area_um2,4.88329e+06
 eland_prf,excepted_endpoints,1258
 eland_prf,exceptions,14
-eland_prf,hold_slack_ns,0.115588
+eland_prf,hold_slack_ns,0.130328
 eland_prf,max_delays_ns,53.333
 eland_prf,multicycles,3
 eland_prf,period_ns,13.333
-eland_prf,power_mw,101.058
-eland_prf,setup_slack_ns,1.98298
-eland_prf,synth_cells,25305
-eland_prf,timed_endpoints,39474
-eland_prf,wire_length_um,2.22975e+06
+eland_prf,power_mw,97.7848
+eland_prf,setup_slack_ns,1.80226
+eland_prf,synth_cells,25167
+eland_prf,timed_endpoints,39602
+eland_prf,wire_length_um,2.2274e+06
 eland_prf_85,bench_bank_updates_per_kcycle,999
 eland_prf_85,bench_hits_per_kcycle,1000
 eland_prf_85,bench_road_latency_cycles,11
 eland_prf_85,bench_unequal_hits_per_kcycle,622
-eland_prf_85,cell_area_um2,472399
+eland_prf_85,cell_area_um2,477708
 eland_prf_85,core_area_um2,4.78837e+06
 eland_prf_85,die_area_um2,4.88329e+06
 eland_prf_85,excepted_endpoints,1258
 eland_prf_85,exceptions,14
-eland_prf_85,hold_slack_ns,0.115588
+eland_prf_85,hold_slack_ns,0.130328
 eland_prf_85,max_delays_ns,51.765
 eland_prf_85,multicycles,3
 eland_prf_85,period_ns,11.765
-eland_prf_85,power_mw,107.485
-eland_prf_85,setup_slack_ns,0.414982
-eland_prf_85,synth_cells,25305
-eland_prf_85,timed_endpoints,39474
-eland_prf_85,wire_length_um,2.22975e+06
+eland_prf_85,power_mw,103.769
+eland_prf_85,setup_slack_ns,0.234261
+eland_prf_85,synth_cells,25167
+eland_prf_85,timed_endpoints,39602
+eland_prf_85,wire_length_um,2.2274e+06
 eland_prf_85_eco,bench_bank_updates_per_kcycle,999
 eland_prf_85_eco,bench_hits_per_kcycle,1000
 eland_prf_85_eco,bench_road_latency_cycles,11
 eland_prf_85_eco,bench_unequal_hits_per_kcycle,622
-eland_prf_85_eco,cell_area_um2,472399
+eland_prf_85_eco,cell_area_um2,477708
 eland_prf_85_eco,core_area_um2,4.78837e+06
 eland_prf_85_eco,die_area_um2,4.88329e+06
 eland_prf_85_eco,excepted_endpoints,1262
 eland_prf_85_eco,exceptions,14
-eland_prf_85_eco,hold_slack_ns,0.115373
+eland_prf_85_eco,hold_slack_ns,0.130326
 eland_prf_85_eco,max_delays_ns,51.765
 eland_prf_85_eco,multicycles,3
 eland_prf_85_eco,period_ns,11.765
-eland_prf_85_eco,power_mw,107.525
-eland_prf_85_eco,setup_slack_ns,0.414963
-eland_prf_85_eco,synth_cells,25381
-eland_prf_85_eco,timed_endpoints,39480
-eland_prf_85_eco,wire_length_um,2.25034e+06
+eland_prf_85_eco,power_mw,103.803
+eland_prf_85_eco,setup_slack_ns,0.234262
+eland_prf_85_eco,synth_cells,25202
+eland_prf_85_eco,timed_endpoints,39608
+eland_prf_85_eco,wire_length_um,2.24604e+06
 eland_prf_eco,bench_bank_updates_per_kcycle,1000
 eland_prf_eco,bench_hits_per_kcycle,1000
 eland_prf_eco,bench_road_latency_cycles,11
 eland_prf_eco,bench_unequal_hits_per_kcycle,623
-eland_prf_eco,cell_area_um2,472399
+eland_prf_eco,cell_area_um2,477708
 eland_prf_eco,core_area_um2,4.78837e+06
 eland_prf_eco,die_area_um2,4.88329e+06
 eland_prf_eco,excepted_endpoints,1262
 eland_prf_eco,exceptions,14
-eland_prf_eco,hold_slack_ns,0.115373
+eland_prf_eco,hold_slack_ns,0.130326
 eland_prf_eco,max_delays_ns,53.333
 eland_prf_eco,multicycles,3
 eland_prf_eco,period_ns,13.333
-eland_prf_eco,power_mw,101.096
-eland_prf_eco,setup_slack_ns,1.98296
-eland_prf_eco,synth_cells,25381
-eland_prf_eco,timed_endpoints,39480
-eland_prf_eco,wire_length_um,2.25034e+06
+eland_prf_eco,power_mw,97.8171
+eland_prf_eco,setup_slack_ns,1.80226
+eland_prf_eco,synth_cells,25202
+eland_prf_eco,timed_endpoints,39608
+eland_prf_eco,wire_length_um,2.24604e+06

@@ -1,6 +1,106 @@
 Release runs
 ============
 
+Release 2.1
+-----------
+
+Commit 6c66c58 was cloned into an empty folder, with an empty ``build/``, and one command rebuilt both
+revisions from the RTL to GDS and judged them at both speed grades::
+
+  make signoff SIGNOFF_ARGS=--record
+
+It took 120 minutes (09:10 to 11:10 UTC), in the same steps as in release 2.0; the design rule check
+took about 48 minutes of each sign-off run, against 22 in release 2.0. All 22 steps
+passed, the last lines being::
+
+  PASS revision base at 75 MHz: sign-off
+  PASS revision base at 85 MHz: sign-off
+  PASS revision base: layout and own checks
+  PASS revision eco at 75 MHz: sign-off
+  PASS revision eco at 85 MHz: sign-off
+  PASS revision eco: layout and own checks
+  22 passed, 0 failed
+
+Its whole output is in ``signoff_excerpts/make_signoff_release_2_1.txt``. The recorded figures are
+committed in ``runs/signoff.csv``. The layouts equal B11 of runs/power_recovery.rst, built with the same
+flow in the working checkout: the flow's slacks, the clock figures and the ECO's log agree to the last
+digit. The pictures in ``runs/`` were drawn by this run and scaled to 800 pixels
+wide. An earlier clean run of the same commit ended with the machine before its own checks of the ECO
+revision had finished; its four sign-off runs had given ``SIGNOFF PASS`` with the same figures, and
+its release run of ``eland_prf``, on 4 cores beside that of ``eland_prf_85`` and the ECO revision's two
+sign-off runs on 7 cores each (22 threads on 15 cores), ended ``SIGNOFF FAIL`` in the routing check. That report was lost with the machine before
+its cause was read; the release runs below were made without other load. The first two clean runs of the candidates
+(B9 and B10) were stopped: B9's port registers lay 0.354 ns from the mean arrival, and B10 failed the
+electrical check on one net by 3 ps (runs/power_recovery.rst).
+
+Release bars
+~~~~~~~~~~~~
+
+In the same checkout and on the same build the two base configurations were run once more with the
+release bars, 7 cores each, side by side after ``make signoff`` had ended (11:22 to 12:08 UTC)::
+
+  signoff run signoff/eland_prf.toml --release -j 7 --out build/signoff/release_eland_prf
+  signoff run signoff/eland_prf_85.toml --release -j 7 --out build/signoff/release_eland_prf_85
+
+Both ended ``SIGNOFF PASS``, with the ``record`` check comparing each run against the recorded figures
+(20 of 20 items in each). Their whole output, with every note, is in
+``signoff_excerpts/eland_prf_release_2_1.txt`` and ``eland_prf_85_release_2_1.txt``::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS eland_prf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS eland_prf_85: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release runs of the two ECO configurations (``signoff/eland_prf_eco.toml`` and
+``signoff/eland_prf_85_eco.toml`` with ``--release``) were not run for release 2.1: there was no time
+left for them before the release had to be handed in. Their whole sign-off runs passed in the
+clean-checkout ``make signoff`` above, on the same build; what the release bars add, the comparison with the
+recorded figures among it, stays to be judged for them. This is an open item of release 2.1 (README).
+
+Figures
+~~~~~~~
+
+======================================  ====================  ====================  ======================
+figure                                  base revision         ECO revision          source
+======================================  ====================  ====================  ======================
+setup slack, func, ss, 75 MHz           +1.802 ns             +1.802 ns             sign-off
+setup slack, func, ss, 85 MHz           +0.234 ns             +0.234 ns             sign-off
+setup slack, shift, ss                  +17.110 ns            +17.110 ns            sign-off
+hold slack, worst corner (ff)           +0.130 ns             +0.130 ns             sign-off
+clock insertion at ss, worst / mean     3.031 / 2.866 ns      3.032 / 2.867 ns      check_clock, clocks
+clock skew at ss                        0.469 ns              0.469 ns              check_clock
+port registers from mean arrival        0.248 ns              0.249 ns              sign-off (clocks)
+clock slew at tt, worst                 0.143 ns              0.143 ns              check_clock
+worst SRAM input slew, ss / ff          0.083 / 0.042 ns      0.083 / 0.042 ns      check_sram_slew
+static drop per rail, 75 / 85 MHz       0.26% / 0.28%         0.26% / 0.28%         sign-off (ir)
+power, 75 / 85 MHz                      97.78 / 103.77 mW     97.82 / 103.80 mW     sign-off (power)
+  clock share, 85 MHz                   10.05 mW              10.06 mW              sign-off (power)
+  sequential share, 85 MHz              6.73 mW               6.73 mW               sign-off (power)
+  combinational share, 85 MHz           6.89 mW               6.92 mW               sign-off (power)
+  SRAMs, 85 MHz                         80.09 mW              80.09 mW              sign-off (power)
+workload energy, 75 / 85 MHz            9,621 / 9,475 nJ      9,624 / 9,478 nJ      sign-off (power)
+cells at synthesis                      25,167                25,202                sign-off (size)
+cells after routing                     42,411                42,411                sign-off (placement)
+cell area after routing                 477,708 um2           477,708 um2           sign-off
+cells added by repair                   13,332                --                    cell_origins
+  rebuffering                           10,811                --                    cell_origins
+cells added, removed, resized, moved    --                    0, 0, 0, 0            check_eco_changes,
+                                                                                    sign-off (frozen)
+spares used                             --                    264 of 2299           check_eco_changes
+GDS layers that differ                  --                    mcon, met1 to 4,      compare_gds_layers
+                                                              via to via3
+ECO update loop, 75 / 85 MHz            --                    +1.802 / +0.234 ns    eco_path_groups.tcl
+ECO configuration paths, 75 / 85        --                    +13.465 / +10.329 ns  eco_path_groups.tcl
+registers, sign-off                     8529                  8530                  sign-off (size)
+registers, RTL / netlist                --                    8881 / 8882           check_equivalence_eco
+scan chains 0 to 6                      1205 to 1206          1205 to 1206          check_scan_shift
+======================================  ====================  ====================  ======================
+
+Power at 85 MHz is the locked goal's figure, on the whole workload run at 11.765 ns, mode func, typical
+corner. The mean insertion is sign-off's mean clock arrival, and the worst is over every flop from
+``make check_clock``. The worst setup path of both revisions at both grades runs from bank 0's
+``read_update`` register to its state SRAM's read address. What the sign-off runs do not judge is as in
+release 2.0 below.
+
 Release 2.0
 -----------
 
