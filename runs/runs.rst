@@ -72,4 +72,5 @@ ECO on a base with the resized kit before its new subtracters (speed_grade.rst).
 08f84ab is on placement estimates before repair, with taps and spares in its area.
 The cell counts of the first synthesis at both bank counts are in bank_count.rst.
 The rows of b6007d1 are run A of power_recovery.rst, the gated page valid flags with the 2.0 tree, and
-those of 6c66c58 the designed tree (B11) and the release 2.1 runs.
+those of 6c66c58 the designed tree (B11) and the release 2.1 runs. A second clean rebuild of the same layout
+inputs (commit 9bc2bd6), judged with the release bars, gave the same sign-off figures.

@@ -42,19 +42,54 @@ release bars, 7 cores each, side by side after ``make signoff`` had ended (11:22
   signoff run signoff/eland_prf.toml --release -j 7 --out build/signoff/release_eland_prf
   signoff run signoff/eland_prf_85.toml --release -j 7 --out build/signoff/release_eland_prf_85
 
-Both ended ``SIGNOFF PASS``, with the ``record`` check comparing each run against the recorded figures
-(20 of 20 items in each). Their whole output, with every note, is in
-``signoff_excerpts/eland_prf_release_2_1.txt`` and ``eland_prf_85_release_2_1.txt``::
+Both ended ``SIGNOFF PASS`` (30 passed; not applicable: frozen, rebuilt, levels, faults), with the
+``record`` check comparing each run against the recorded figures (20 of 20 items in each). There was no
+time left then for the release runs of the two ECO configurations.
 
+Second clean run, with the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 9bc2bd6, which differs from 6c66c58 only in ``runs/`` and the README, was cloned into an empty
+folder on a new machine, with an empty ``build/``, and rebuilt and judged with the release bars in
+every sign-off run::
+
+  make signoff SIGNOFF_ARGS=--release
+
+It took 64 minutes (15:32 to 16:36 UTC), without other load; the design rule check took about 25 minutes
+of each sign-off run. All 22 steps passed, and each of the four sign-off runs ended ``SIGNOFF PASS``
+with the ``record`` check at 20 of 20 items, so the rebuilt figures equal the recorded ones. Read from
+the four runs' ``report.json`` against ``runs/signoff.csv``, every recorded figure is the same to the
+digits recorded. The flow's slacks and the ECO's log (update loop +0.093 ns, configuration paths
++10.137 ns) are those of the first clean run. Its whole output is in
+``signoff_excerpts/make_signoff_release_bars_2_1.txt``. The locked limits were not beside that clone, so
+each run's ``lock`` check had nothing to compare and stood not applicable; ``signoff lock`` in the
+working checkout had passed before the run (none of the 11 locked files missing or changed).
+
+The locked limits were then put beside the clone, and all four configurations were run with the
+release bars on that build, 7 cores each, two side by side (ECO revision 16:53 to 17:18 UTC, base
+revision 17:18 to 17:43 UTC)::
+
+  signoff run signoff/eland_prf_eco.toml --release -j 7 --out build/signoff/release_eland_prf_eco
+  signoff run signoff/eland_prf_85_eco.toml --release -j 7 --out build/signoff/release_eland_prf_85_eco
+  signoff run signoff/eland_prf.toml --release -j 7 --out build/signoff/release_eland_prf
+  signoff run signoff/eland_prf_85.toml --release -j 7 --out build/signoff/release_eland_prf_85
+
+All four ended ``SIGNOFF PASS`` with the ``lock`` and ``record`` checks passed. Their whole output, with
+every note, is in ``signoff_excerpts/eland_prf_release_2_1.txt``, ``eland_prf_85_release_2_1.txt``,
+``eland_prf_eco_release_2_1.txt`` and ``eland_prf_85_eco_release_2_1.txt``::
+
+  PASS  lock         3 of 3 items passed, 0 s
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS eland_prf: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS eland_prf_85: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  frozen       9 of 9 items passed, 265 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS eland_prf_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS eland_prf_85_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The release runs of the two ECO configurations (``signoff/eland_prf_eco.toml`` and
-``signoff/eland_prf_85_eco.toml`` with ``--release``) were not run for release 2.1: there was no time
-left for them before the release had to be handed in. Their whole sign-off runs passed in the
-clean-checkout ``make signoff`` above, on the same build; what the release bars add, the comparison with the
-recorded figures among it, stays to be judged for them. This is an open item of release 2.1 (README).
+The base release runs above, of the first build, stand as recorded; their output files now hold the
+runs of this second build.
 
 Figures
 ~~~~~~~
