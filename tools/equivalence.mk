@@ -19,7 +19,7 @@ yaml_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 # RTL ties them low.
 define prove_equivalence
 rm -rf $(3) && mkdir -p $(3)/in
-@$(SYNTH_EXE) ref --top eland_prf $(addprefix --lib ,$(realpath $(EQUIV_CELL_LIB) $(sort $(wildcard $(4)/*.lib)))) \
+@$(SYNTH_EXE) ref --top eland_prf $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(realpath $(EQUIV_CELL_LIB) $(sort $(wildcard $(4)/*.lib)))) \
 	--remove-port scan_out --findings $(3)/findings.txt -o $(3)/in/reference.v $(1) \
 	> $(3)/reference.log 2>&1 || { tail -20 $(3)/reference.log; exit 1; }
 @sed -z -e 's/,\n *scan_out);/);/' -e 's/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \

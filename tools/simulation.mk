@@ -7,7 +7,8 @@ SIM_MACRO_MODELS := $(sort $(wildcard tb/models/*.v))
 # The kit's functional models are read as a library, so that only the cells in use are built.
 # Their flops switch one unit (1 ns) after the clock, so that a clock tree of zero-delay buffers
 # never races the data it clocks.
-SIM_OPTIONS := -DFUNCTIONAL -DUNIT_DELAY=\#1 $(addprefix -v ,$(SIM_CELL_MODELS)) $(SIM_MACRO_MODELS)
+# RTL_DEFINES chooses a derivative, none for the four-bank block.
+SIM_OPTIONS := -DFUNCTIONAL -DUNIT_DELAY=\#1 $(addprefix -D,$(RTL_DEFINES)) $(addprefix -v ,$(SIM_CELL_MODELS)) $(SIM_MACRO_MODELS)
 
 # $(call simulate,sources with the bench last,top,work folder,plusargs)
 # The simulator runs in four states and exits 1 on $error. The log is simulation.log in the work

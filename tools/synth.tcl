@@ -39,7 +39,12 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top $top {*}$env(SYNTH_RTL)
+# SYNTH_DEFINES names the macros that choose a derivative, none for the four-bank block.
+set define_options {}
+if {[info exists env(SYNTH_DEFINES)]} {
+  foreach name $env(SYNTH_DEFINES) { lappend define_options -define $name }
+}
+read_rtl -top $top {*}$define_options {*}$env(SYNTH_RTL)
 # The constraints source sign-off's port budget helper, which has to be read from its own folder.
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 

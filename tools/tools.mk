@@ -8,8 +8,8 @@ SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 
 # SYNTHESIS
-# $(call synthesize,RTL files with the package first,output folder,SDC,run-time SRAM views)
-synthesize = SYNTH_RTL="$(1)" SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_VIEWS=$(4) SYNTH_THREADS=$(SYNTH_THREADS) \
+# $(call synthesize,RTL files with the package first,output folder,SDC,run-time SRAM views,defines)
+synthesize = SYNTH_RTL="$(1)" SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_VIEWS=$(4) SYNTH_DEFINES="$(5)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }; \
 	grep -h "\\[FLOW-040\\]" $(2)/synth.log
 
