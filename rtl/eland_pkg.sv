@@ -2,7 +2,12 @@
 package eland_pkg;
 
   // SIZES
-  parameter int BANK_COUNT = 4;                       // state banks, 4 planned or 2
+  // The two-bank derivative is built with ELAND_TWO_BANKS defined.
+`ifdef ELAND_TWO_BANKS
+  parameter int BANK_COUNT = 2;                       // state banks
+`else
+  parameter int BANK_COUNT = 4;                       // state banks
+`endif
   localparam int BANK_BITS = $clog2(BANK_COUNT);
   localparam int LANE_COUNT = 4;
   localparam int LAYER_COUNT = 8;

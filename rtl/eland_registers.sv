@@ -33,7 +33,8 @@ module eland_registers
   input  logic [LANE_COUNT-1:0][31:0]      index_read_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h454C_0001;
+  // ID[15:8] holds 2 in the two-bank derivative and 0 in the four-bank block.
+  localparam logic [31:0] ID_VALUE = (BANK_COUNT == 2) ? 32'h454C_0201 : 32'h454C_0001;
   localparam logic [3:0] THRESHOLD_RESET = 4'd6;
 
   // Edges from the one that raises index_read to the one that takes the
