@@ -1,13 +1,30 @@
 include tools/tools.mk
 
+# DESIGN VARIANT
+# The four-bank block is built into build/. The two-bank derivative is built by the same targets
+# with VARIANT=two_banks (make two_banks_TARGET), from the ECO revision's sources with
+# ELAND_TWO_BANKS defined, into build/two_banks.
+VARIANT ?= four_banks
+export ELAND_VARIANT := $(VARIANT)
+ifeq ($(VARIANT),two_banks)
+BUILD := build/two_banks
+RTL_FOLDER := build/eco/src/rtl
+RTL_DEFINES := ELAND_TWO_BANKS
+else
 BUILD := build
-VIEWS := $(BUILD)/views
+RTL_FOLDER := rtl
+RTL_DEFINES :=
+endif
+
+# The SRAM views are shared by both variants.
+VIEWS := build/views
+VIEWS_STAMP := build/stamps/views.sha
 SYNTH := $(BUILD)/synth
 FLOW := $(BUILD)/flow
 STAMPS := $(BUILD)/stamps
 RESULTS := $(FLOW)/results/sky130hd/eland_prf/base
 REPORTS := $(FLOW)/reports
-RTL := rtl/eland_pkg.sv $(filter-out rtl/eland_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL := $(RTL_FOLDER)/eland_pkg.sv $(filter-out $(RTL_FOLDER)/eland_pkg.sv,$(sort $(wildcard $(RTL_FOLDER)/*.sv)))
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEWS := $(wildcard $(SRAM_DIR)/lef/sky130_sram_*kbyte_1rw1r_32x*.lef $(SRAM_DIR)/lib/sky130_sram_*kbyte_1rw1r_32x*.lib)
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
@@ -26,8 +43,10 @@ all: place
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a
 # stage is redone when the content of its inputs changes, not their dates.
-update_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The temporary file is named by the shell's process, since the SRAM views' stamp is shared by
+# both variants' makes.
+update_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$.new && \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # $(call write_defs,stage names): a DEF beside each saved database
 write_defs = for stage in $(1); do \
@@ -41,7 +60,13 @@ write_defs = for stage in $(1); do \
 FUNC_SDC_75 := $(BUILD)/constraints/func_75.sdc
 FUNC_SDC_85 := $(BUILD)/constraints/func_85.sdc
 FUNC_SDC_INPUTS := constraints/clock_75.sdc constraints/clock_85.sdc constraints/func.sdc
-export FLOW_SDC := $(abspath $(FUNC_SDC_85))
+# The derivative is closed against the 75 MHz constraints alone.
+ifeq ($(VARIANT),two_banks)
+LAYOUT_SDC := $(FUNC_SDC_75)
+else
+LAYOUT_SDC := $(FUNC_SDC_85)
+endif
+export FLOW_SDC := $(abspath $(LAYOUT_SDC))
 
 $(BUILD)/constraints/func_%.sdc: constraints/clock_%.sdc constraints/func.sdc
 	mkdir -p $(@D) && cat $^ > $@
@@ -49,10 +74,10 @@ $(BUILD)/constraints/func_%.sdc: constraints/clock_%.sdc constraints/func.sdc
 # SRAM VIEWS
 views: $(VIEWS)/views.done
 
-$(STAMPS)/views.sha: FORCE
+$(VIEWS_STAMP): FORCE
 	@$(call update_stamp,flow/macro_views.tcl $(SRAM_VIEWS))
 
-$(VIEWS)/views.done: $(STAMPS)/views.sha
+$(VIEWS)/views.done: $(VIEWS_STAMP)
 	tclsh flow/macro_views.tcl $(VIEWS)
 	touch $@
 
@@ -60,23 +85,19 @@ $(VIEWS)/views.done: $(STAMPS)/views.sha
 synth: $(SYNTH)/eland_prf.v
 
 $(STAMPS)/synth.sha: FORCE $(VIEWS)/views.done $(FUNC_SDC_75)
-	@$(call update_stamp,$(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC_75) $(STAMPS)/views.sha)
+	@$(call update_stamp,$(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC_75) $(VIEWS_STAMP))
 
 $(SYNTH)/eland_prf.v: $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH)
-	$(call synthesize,$(RTL),$(SYNTH),$(FUNC_SDC_75),$(VIEWS))
+	$(call synthesize,$(RTL),$(SYNTH),$(FUNC_SDC_75),$(VIEWS),$(RTL_DEFINES))
 
-# The cell count with two banks comes from a copy of the RTL with the package changed.
-TWO_BANKS := $(BUILD)/synth_two_banks
+# TWO-BANK DERIVATIVE
+# Any target of this file, run for the derivative in a make of its own. The ECO revision's sources
+# are written first, since the derivative is built from them.
+two_banks_%: eco_source
+	$(MAKE) --no-print-directory VARIANT=two_banks $*
 
-synth_two_banks: $(TWO_BANKS)/eland_prf.v
-
-$(TWO_BANKS)/eland_prf.v: $(STAMPS)/synth.sha
-	rm -rf $(TWO_BANKS) && mkdir -p $(TWO_BANKS)/rtl
-	cp $(RTL) $(TWO_BANKS)/rtl/
-	sed -i 's/parameter int BANK_COUNT = 4;/parameter int BANK_COUNT = 2;/' $(TWO_BANKS)/rtl/eland_pkg.sv
-	grep -q "parameter int BANK_COUNT = 2;" $(TWO_BANKS)/rtl/eland_pkg.sv
-	$(call synthesize,$(addprefix $(TWO_BANKS)/,$(RTL)),$(TWO_BANKS),$(FUNC_SDC_75),$(VIEWS))
+synth_two_banks: two_banks_synth
 
 outline: $(SYNTH)/eland_prf.v
 	NETLIST=$(SYNTH)/eland_prf.v VIEWS=$(VIEWS) $(call layout_script,flow/outline.tcl) | grep -v "^\["
@@ -84,16 +105,16 @@ outline: $(SYNTH)/eland_prf.v
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
 
-FLOORPLAN_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC_85) flow/floorplan_plan.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS := flow/config.mk tools/tools.mk $(LAYOUT_SDC) flow/floorplan_plan.tcl flow/pins.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl flow/write_def.tcl
 
-$(STAMPS)/floorplan.sha: FORCE $(SYNTH)/eland_prf.v $(FUNC_SDC_85)
-	@$(call update_stamp,$(SYNTH)/eland_prf.v $(FLOORPLAN_INPUTS) $(STAMPS)/views.sha)
+$(STAMPS)/floorplan.sha: FORCE $(SYNTH)/eland_prf.v $(LAYOUT_SDC)
+	@$(call update_stamp,$(SYNTH)/eland_prf.v $(FLOORPLAN_INPUTS) $(VIEWS_STAMP))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	mkdir -p $(RESULTS) $(FLOW)/logs
 	cp $(SYNTH)/eland_prf.v $(RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC_85) $(RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 		do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	$(call write_defs,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan)
@@ -112,10 +133,10 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sha
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call write_defs,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp)
 	mkdir -p $(REPORTS)
-	DB_IN=$@ SDC=$(FUNC_SDC_85) VIEWS=$(VIEWS) $(call layout_script,flow/place_report.tcl) \
+	DB_IN=$@ SDC=$(LAYOUT_SDC) VIEWS=$(VIEWS) $(call layout_script,flow/place_report.tcl) \
 		> $(REPORTS)/3_3_place_gp.timing.rpt 2>&1 || { tail -20 $(REPORTS)/3_3_place_gp.timing.rpt; exit 1; }
 	grep -E "^(wns|tns|utilization)" $(REPORTS)/3_3_place_gp.timing.rpt
-	DB_IN=$@ SDC=$(FUNC_SDC_85) VIEWS=$(VIEWS) $(call layout_script,flow/place_checks.tcl) \
+	DB_IN=$@ SDC=$(LAYOUT_SDC) VIEWS=$(VIEWS) $(call layout_script,flow/place_checks.tcl) \
 		> $(REPORTS)/3_3_place_gp.checks.rpt 2>&1; status=$$?; \
 		grep -E "^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$" $(REPORTS)/3_3_place_gp.checks.rpt; \
 		if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
@@ -253,13 +274,13 @@ power_shares_eco:
 
 # SRAM INPUT SLEW
 # The worst routed slew at the SRAMs' address, data, mask and select inputs, one corner at a time.
-# The constraints are the source ones of the 85 MHz grade, because the flow's name the slow library
-# in every driving cell.
+# The constraints are the source ones that the layout was closed against, because the flow's name the
+# slow library in every driving cell.
 SRAM_SLEW_CORNERS := ss ff
 
 # $(call sram_slew,log prefix,settings,database)
 sram_slew = status=0; for corner in $(SRAM_SLEW_CORNERS); do log=$(1)_$$corner.log; \
-	$(2) DB_IN=$(or $(3),$(RESULTS)/6_final.odb) SDC=$(FUNC_SDC_85) VIEWS=$(VIEWS) CORNER=$$corner \
+	$(2) DB_IN=$(or $(3),$(RESULTS)/6_final.odb) SDC=$(LAYOUT_SDC) VIEWS=$(VIEWS) CORNER=$$corner \
 		$(call layout_script,flow/check_sram_slew.tcl) > $$log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL) " $$log || { tail -20 $$log; status=1; }; done
 
@@ -276,7 +297,10 @@ check_sram_slew_selftest: $(FINAL_GDS)
 
 # CLEAN
 clean:
-	rm -rf $(BUILD)/constraints $(VIEWS) $(SYNTH) $(TWO_BANKS) $(FLOW) $(STAMPS) $(BUILD)/eland_prf_placed.png $(BUILD)/eland_prf_layout.png
+	rm -rf $(BUILD)/constraints $(SYNTH) $(FLOW) $(STAMPS) $(BUILD)/eland_prf_placed.png $(BUILD)/eland_prf_layout.png
+ifneq ($(VARIANT),two_banks)
+	rm -rf $(VIEWS) build/two_banks
+endif
 
 FORCE:
 
