@@ -39,3 +39,44 @@ cd $$(realpath $(3)) && { $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; sta
 	echo "registers: $$1 in the RTL, $$2 in the netlist, $$spares of them unused spare flops"; \
 	[ $$(($$2 - $$1)) -eq $$spares ]
 endef
+
+# RELEASE RTL
+# Without a define the RTL must elaborate to exactly the reference of release 2.1's RTL, which that
+# release's sign-off proved equal to its netlist. The release's files come from the repository.
+RELEASE_COMMIT := 6c66c58
+RELEASE_RTL = $(CHECKS)/release_rtl
+
+# $(call write_reference,RTL files with the package first,output file,log)
+write_reference = $(SYNTH_EXE) ref --top eland_prf $(addprefix -D ,$(RTL_DEFINES)) \
+	$(addprefix --lib ,$(realpath $(EQUIV_CELL_LIB) $(sort $(wildcard $(VIEWS)/*.lib)))) -o $(2) $(1) > $(3) 2>&1 \
+	|| { tail -20 $(3); exit 1; }
+
+# $(call package_first,folder): its SystemVerilog files listed by the shell, the package first
+package_first = $(1)/eland_pkg.sv $$(ls $(1)/*.sv | grep -v /eland_pkg.sv)
+
+# $(call compare_release_rtl,RTL folder to compare)
+compare_release_rtl = rm -rf $(RELEASE_RTL)/release && mkdir -p $(RELEASE_RTL)/release && \
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)/release && \
+	$(call write_reference,$(call package_first,$(RELEASE_RTL)/release/rtl),$(RELEASE_RTL)/release.v,$(RELEASE_RTL)/release.log) && \
+	$(call write_reference,$(call package_first,$(1)),$(RELEASE_RTL)/current.v,$(RELEASE_RTL)/current.log) && \
+	if cmp -s $(RELEASE_RTL)/release.v $(RELEASE_RTL)/current.v && cmp -s $(RELEASE_RTL)/release.v.boxes $(RELEASE_RTL)/current.v.boxes; then \
+		echo "PASS release rtl: $(1) elaborates to the reference of $(RELEASE_COMMIT)"; echo "1 passed, 0 failed"; \
+	else diff $(RELEASE_RTL)/release.v $(RELEASE_RTL)/current.v | head -8; \
+		echo "FAIL release rtl: $(1) differs from $(RELEASE_COMMIT)"; echo "0 passed, 1 failed"; exit 1; fi
+
+.PHONY: check_release_rtl check_release_rtl_selftest
+
+check_release_rtl: $(VIEWS)/views.done
+	@mkdir -p $(RELEASE_RTL)
+	@$(call compare_release_rtl,rtl)
+
+# The comparison must fail on a copy of the RTL whose ID reads another value.
+check_release_rtl_selftest: $(VIEWS)/views.done
+	rm -rf $(RELEASE_RTL)/damaged && mkdir -p $(RELEASE_RTL)/damaged
+	cp rtl/*.sv $(RELEASE_RTL)/damaged/
+	sed -i "s/32'h454C_0001/32'h454C_0003/" $(RELEASE_RTL)/damaged/eland_registers.sv
+	! cmp -s rtl/eland_registers.sv $(RELEASE_RTL)/damaged/eland_registers.sv
+	@( $(call compare_release_rtl,$(RELEASE_RTL)/damaged) ) > $(RELEASE_RTL)/damaged/check.log 2>&1; status=$$?; \
+	grep "^FAIL " $(RELEASE_RTL)/damaged/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL release rtl:" $(RELEASE_RTL)/damaged/check.log; then echo "1 passed, 0 failed"; \
+	else echo "not reported: the damaged ID"; echo "0 passed, 1 failed"; exit 1; fi
