@@ -10,10 +10,12 @@ ifeq ($(VARIANT),two_banks)
 BUILD := build/two_banks
 RTL_FOLDER := build/eco/src/rtl
 RTL_DEFINES := ELAND_TWO_BANKS
+CHECKER_DEFINES := +define+ELAND_ECO
 else
 BUILD := build
 RTL_FOLDER := rtl
 RTL_DEFINES :=
+CHECKER_DEFINES :=
 endif
 
 # The SRAM views are shared by both variants.
@@ -249,6 +251,47 @@ check_clock_selftest: $(RESULTS)/4_cts.odb
 		found=$$((found + 1)); else echo "not reported: insertion delay ss at 1.0 ns"; missed=$$((missed + 1)); fi; \
 	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
 
+# RELEASE COMPARISON
+# The four-bank block built from this checkout against a build of the release commit, whose build
+# folder RELEASE_BUILD names: the synthesized and final netlists, the final DEF by section and the
+# GDS layer by layer must all be the same. The GDS files differ in their header's date alone, which
+# the layer comparison does not read.
+RELEASE_BUILD ?=
+RELEASE_COMPARE := $(CHECKS)/release_compare
+.PHONY: compare_release compare_release_selftest
+
+# $(call compare_builds,build folder,reference build folder,work folder)
+compare_builds = rm -rf $(3) && mkdir -p $(3); passed=0; failed=0; $(verdict_function); \
+	for file in synth/eland_prf.v flow/results/sky130hd/eland_prf/base/6_final.v; do \
+		cmp -s $(1)/$$file $(2)/$$file; verdict $$? "netlist $$file"; done; \
+	python3 flow/compare_def.py $(2)/flow/results/final.def $(1)/flow/results/final.def > $(3)/def.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL) " $(3)/def.log | sed 's/^\(PASS\|FAIL\) /\1 def /'; \
+	passed=$$((passed + $$(grep -c "^PASS " $(3)/def.log))); failed=$$((failed + $$(grep -c "^FAIL " $(3)/def.log))); \
+	[ $$status -eq 0 ] || grep -q "^FAIL " $(3)/def.log || verdict 1 "def: exit status $$status, see $(3)/def.log"; \
+	$(PYTHON_EXE) flow/compare_gds_layers.py --expect-only "" $(2)/flow/results/final.gds $(1)/flow/results/final.gds \
+		> $(3)/gds.log 2>&1; status=$$?; \
+	[ $$status -eq 0 ] && grep -qx "differ: none" $(3)/gds.log; \
+	verdict $$? "gds: $$(grep -E "^(same|differ): " $(3)/gds.log | tr '\n' ' ')"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+compare_release: $(FINAL_GDS)
+	@[ -n "$(RELEASE_BUILD)" ] && [ -f $(RELEASE_BUILD)/flow/results/final.gds ] \
+		|| { echo "FAIL release build: RELEASE_BUILD must name a build folder with a final GDS"; exit 1; }
+	@$(call compare_builds,$(BUILD),$(RELEASE_BUILD),$(RELEASE_COMPARE))
+
+# The comparison must fail against the ECO revision's build, whose nets and metal differ, on those
+# sections and layers alone.
+compare_release_selftest: $(FINAL_GDS)
+	@[ -f $(ECO)/flow/results/final.gds ] || { echo "FAIL no ECO build in $(ECO)"; exit 1; }
+	@( $(call compare_builds,$(ECO),$(BUILD),$(RELEASE_COMPARE)/eco) ) > $(CHECKS)/release_compare_eco.log 2>&1; status=$$?; \
+	grep "^FAIL " $(CHECKS)/release_compare_eco.log; found=0; missed=0; \
+	for expected in "def clock nets" "def every net's wires" "gds"; do \
+		if grep -q "^FAIL $$expected:" $(CHECKS)/release_compare_eco.log; then found=$$((found + 1)); \
+		else echo "not reported: $$expected"; missed=$$((missed + 1)); fi; done; \
+	if grep -q "^FAIL def macro places:" $(CHECKS)/release_compare_eco.log; then echo "reported wrongly: macro places"; missed=$$((missed + 1)); fi; \
+	if [ $$status -eq 0 ]; then echo "the comparison passed the ECO build"; missed=$$((missed + 1)); fi; \
+	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
+
 # CELL ORIGINS
 # The cells of the final layout by the step that made them, repair's by kind.
 .PHONY: cell_origins
@@ -369,11 +412,24 @@ check_place_selftest: $(RESULTS)/3_3_place_gp.odb $(FUNC_SDC_85)
 # CONTINUOUS INTEGRATION
 # The function checks of sign-off run beside the flow; every gate after that reads the placed design.
 # The ECO revision has the base revision's cells and places, so its configurations' early runs read
-# the base's placed design too.
+# the base's placed design too. The two-bank derivative is placed and checked after the four-bank
+# block, and its early run reads its own placed design.
 CI := $(BUILD)/ci
 CI_SIGNOFF := lock,design,bench,mutants,coverage
 PLACED_DEF_EARLY := $(RESULTS)/3_3_place_gp.def
-CONFIGURATIONS := eland_prf eland_prf_85 eland_prf_eco eland_prf_85_eco
+TWO_BANKS_PLACED_DEF := build/two_banks/flow/results/sky130hd/eland_prf/base/3_3_place_gp.def
+CONFIGURATIONS := eland_prf eland_prf_85 eland_prf_eco eland_prf_85_eco eland_prf_two_banks
+CI_CHECKS := check_floorplan check_floorplan_selftest check_place_selftest check_equivalence \
+	check_scan_shift check_scan_shift_selftest check_four_state check_four_state_selftest \
+	eco_source eco_compare eco_compare_selftest frozen_compare frozen_compare_selftest check_config_paths \
+	check_release_rtl check_release_rtl_selftest compare_bank_counts compare_bank_counts_selftest
+CI_TWO_BANKS_CHECKS := two_banks_check_floorplan two_banks_check_equivalence two_banks_check_scan_shift \
+	two_banks_check_four_state two_banks_check_config_paths
+
+# $(call ci_function,configurations): sign-off's function checks of each, one after another, on 4 cores
+ci_function = for name in $(1); do \
+		signoff run signoff/$$name.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_$$name -j 4 \
+			> $(CI)/signoff_function_$$name.log 2>&1; echo $$? > $(CI)/signoff_function_$$name.status; done
 
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI); passed=0; failed=0; \
@@ -383,19 +439,19 @@ ci:
 	signoff run signoff/eland_prf.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci -j 6 > $(CI)/signoff_function.log 2>&1 & \
 	function_job=$$!; \
 	$(MAKE) --no-print-directory place > $(CI)/place.log 2>&1; report place $$?; \
-	for target in check_floorplan check_floorplan_selftest check_place_selftest check_equivalence \
-		check_scan_shift check_scan_shift_selftest check_four_state check_four_state_selftest \
-		eco_source eco_compare eco_compare_selftest frozen_compare frozen_compare_selftest check_config_paths; do \
+	for target in $(CI_CHECKS); do \
+		$(MAKE) --no-print-directory $$target > $(CI)/$$target.log 2>&1; report $$target $$?; done; \
+	$(MAKE) --no-print-directory two_banks_place > $(CI)/two_banks_place.log 2>&1; report two_banks_place $$?; \
+	for target in $(CI_TWO_BANKS_CHECKS); do \
 		$(MAKE) --no-print-directory $$target > $(CI)/$$target.log 2>&1; report $$target $$?; done; \
 	wait $$function_job; report signoff_function $$?; \
-	for name in $(filter-out eland_prf,$(CONFIGURATIONS)); do \
-		signoff run signoff/$$name.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff/ci_$$name -j 4 \
-			> $(CI)/signoff_function_$$name.log 2>&1; echo $$? > $(CI)/signoff_function_$$name.status; done & \
-	function_jobs=$$!; \
+	{ $(call ci_function,eland_prf_85 eland_prf_eco); } & first_chain=$$!; \
+	{ $(call ci_function,eland_prf_85_eco eland_prf_two_banks); } & second_chain=$$!; \
 	for name in $(CONFIGURATIONS); do \
-		signoff run signoff/$$name.toml --early $(PLACED_DEF_EARLY) --out $(BUILD)/signoff/early_$$name -j 8 \
+		placed=$(PLACED_DEF_EARLY); [ $$name = eland_prf_two_banks ] && placed=$(TWO_BANKS_PLACED_DEF); \
+		signoff run signoff/$$name.toml --early $$placed --out $(BUILD)/signoff/early_$$name -j 6 \
 			> $(CI)/signoff_early_$$name.log 2>&1; report signoff_early_$$name $$?; done; \
-	wait $$function_jobs; \
+	wait $$first_chain $$second_chain; \
 	for name in $(filter-out eland_prf,$(CONFIGURATIONS)); do \
 		report signoff_function_$$name $$(cat $(CI)/signoff_function_$$name.status 2>/dev/null || echo 1); done; \
 	grep -hE "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(CI)/signoff_function*.log $(CI)/signoff_early_*.log; \
@@ -433,8 +489,9 @@ bench_result = log=$(2)/simulation.log; [ -f $$log ] || : > $$log; \
 SCAN_STITCH_LOG := $(FLOW)/logs/sky130hd/eland_prf/base/3_3_place_gp.log
 SCAN_CUT_CHAIN := 3
 
-# The configuration checker is bound in every netlist run. It is held off in scan shift.
-SCAN_CHECKER = $(CONFIG_CHECKER_NETLIST)
+# The configuration checker is bound in every netlist run. It is held off in scan shift. The
+# derivative has the ECO revision's dead_cap among the registers that it watches.
+SCAN_CHECKER = $(CHECKER_DEFINES) $(CONFIG_CHECKER_NETLIST)
 
 # $(call scan_shift,netlist,work folder)
 scan_shift = rm -rf $(2) && mkdir -p $(2); passed=0; failed=0; $(verdict_function); \
@@ -497,8 +554,8 @@ four_state = rm -rf $(3); start=$$(date +%s); \
 
 check_four_state: $(filter $(PLACED_NETLIST),$(NETLIST))
 	@passed=0; failed=0; $(verdict_function); \
-	$(call four_state,rtl,$(RTL) $(CONFIG_CHECKER_RTL),$(FOUR_STATE)/rtl,); \
-	if [ -f $(NETLIST) ]; then $(call four_state,netlist,$(NETLIST) $(CONFIG_CHECKER_NETLIST),$(FOUR_STATE)/netlist,+scan_out_unjudged); \
+	$(call four_state,rtl,$(RTL) $(CHECKER_DEFINES) $(CONFIG_CHECKER_RTL),$(FOUR_STATE)/rtl,); \
+	if [ -f $(NETLIST) ]; then $(call four_state,netlist,$(NETLIST) $(CHECKER_DEFINES) $(CONFIG_CHECKER_NETLIST),$(FOUR_STATE)/netlist,+scan_out_unjudged); \
 	else verdict 1 "netlist: $(NETLIST) not found"; fi; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
@@ -518,18 +575,26 @@ check_four_state_selftest:
 	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
 
 # SIGN-OFF
-# Rebuilds both revisions from the RTL to GDS, runs the sign-off command on each revision at both
-# speed grades, side by side, and then the project's own checks on each revision's final design and views. Every
-# step runs, one line gives the verdict of each revision at each grade and of its own checks, and
-# the last line counts the steps. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+# Rebuilds both revisions of the four-bank block and the two-bank derivative from the RTL to GDS,
+# runs the sign-off command on each revision at both speed grades, side by side, and on the
+# derivative at 75 MHz, and then the project's own checks on each one's final design and views. Every
+# step runs, one line gives the verdict of each revision at each grade, of the derivative and of
+# each one's own checks, and the last line counts the steps. SIGNOFF_ARGS=--record writes the runs'
+# figures to runs/signoff.csv.
 FINAL_NETLIST := $(RESULTS)/6_final.v
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_ARGS ?=
-# Both grades of a revision are signed off side by side, on 7 cores each.
+# Both grades of a revision are signed off side by side, on 7 cores each, and the derivative alone.
 SIGNOFF_CORES ?= 7
 SIGNOFF_CHECKS_base := check_floorplan check_clock cell_origins check_sram_slew check_scan_shift check_four_state check_config_paths handoff
 SIGNOFF_CHECKS_eco := check_eco_changes compare_gds_layers check_equivalence_eco check_clock_eco check_sram_slew_eco check_scan_shift_eco \
 	check_four_state_eco handoff_eco
+SIGNOFF_CHECKS_two_banks := two_banks_check_floorplan two_banks_check_clock two_banks_cell_origins two_banks_check_sram_slew \
+	two_banks_check_scan_shift two_banks_check_four_state two_banks_check_config_paths two_banks_check_equivalence two_banks_handoff
+TWO_BANKS_FINAL_NETLIST := build/two_banks/flow/results/sky130hd/eland_prf/base/6_final.v
+signoff: export SIGNOFF_CHECKS_base := $(SIGNOFF_CHECKS_base)
+signoff: export SIGNOFF_CHECKS_eco := $(SIGNOFF_CHECKS_eco)
+signoff: export SIGNOFF_CHECKS_two_banks := $(SIGNOFF_CHECKS_two_banks)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; \
@@ -537,21 +602,27 @@ signoff:
 		else tail -20 $(SIGNOFF_LOGS)/$$1.log; echo "FAIL $$1"; failed=$$((failed + 1)); \
 		eval "failed_$$3=1"; fi; }; \
 	failed_base_75=0; failed_base_85=0; failed_base=0; failed_eco_75=0; failed_eco_85=0; failed_eco=0; \
+	failed_two_banks_75=0; failed_two_banks=0; \
 	$(MAKE) --no-print-directory layout > $(SIGNOFF_LOGS)/layout.log 2>&1; report layout $$? base; \
 	$(MAKE) --no-print-directory eco_layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1; report eco_layout $$? eco; \
-	for revision in base eco; do \
-		for grade in 75 85; do \
+	$(MAKE) --no-print-directory two_banks_layout > $(SIGNOFF_LOGS)/two_banks_layout.log 2>&1; report two_banks_layout $$? two_banks; \
+	for revision in base eco two_banks; do \
+		grades="75 85"; cores=$(SIGNOFF_CORES); netlist=$(FINAL_NETLIST); \
+		if [ $$revision = two_banks ]; then grades=75; cores=$$((2 * $(SIGNOFF_CORES))); netlist=$(TWO_BANKS_FINAL_NETLIST); fi; \
+		for grade in $$grades; do \
 			config=eland_prf; [ $$grade = 85 ] && config=$${config}_85; [ $$revision = eco ] && config=$${config}_eco; \
-			signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_$$config.log 2>&1 & \
+			[ $$revision = two_banks ] && config=$${config}_two_banks; \
+			signoff run signoff/$$config.toml -j $$cores $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_$$config.log 2>&1 & \
 		done; wait; \
-		for grade in 75 85; do \
+		for grade in $$grades; do \
 			config=eland_prf; [ $$grade = 85 ] && config=$${config}_85; [ $$revision = eco ] && config=$${config}_eco; \
+			[ $$revision = two_banks ] && config=$${config}_two_banks; \
 			grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(SIGNOFF_LOGS)/signoff_$$config.log | sed "s/^/$$config: /"; \
 			grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff_$$config.log; report signoff_$$config $$? $${revision}_$$grade; \
 		done; \
-		checks="$(SIGNOFF_CHECKS_base)"; [ $$revision = eco ] && checks="$(SIGNOFF_CHECKS_eco)"; \
+		eval "checks=\"\$$SIGNOFF_CHECKS_$$revision\""; \
 		for target in $$checks; do \
-			$(MAKE) --no-print-directory $$target NETLIST=$(FINAL_NETLIST) > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
+			$(MAKE) --no-print-directory $$target NETLIST=$$netlist > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
 			report $$target $$? $$revision; done; \
 	done; \
 	for revision in base eco; do \
@@ -560,6 +631,10 @@ signoff:
 			else echo "FAIL revision $$revision at $$grade MHz: sign-off, see the lines above"; fi; done; \
 		if eval "[ \$$failed_$$revision -eq 0 ]"; then echo "PASS revision $$revision: layout and own checks"; \
 		else echo "FAIL revision $$revision: layout or own checks, see the lines above"; fi; done; \
+	if [ $$failed_two_banks_75 -eq 0 ]; then echo "PASS two-bank derivative at 75 MHz: sign-off"; \
+	else echo "FAIL two-bank derivative at 75 MHz: sign-off, see the lines above"; fi; \
+	if [ $$failed_two_banks -eq 0 ]; then echo "PASS two-bank derivative: layout and own checks"; \
+	else echo "FAIL two-bank derivative: layout or own checks, see the lines above"; fi; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # HAND-OFF VIEWS
@@ -573,7 +648,12 @@ signoff:
 HANDOFF := $(BUILD)/handoff
 HANDOFF_DESIGN := eland_prf
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# The derivative has no 85 MHz grade.
+ifeq ($(VARIANT),two_banks)
+HANDOFF_MODES := func_75 shift
+else
 HANDOFF_MODES := func_75 func_85 shift
+endif
 HANDOFF_SDC_func_75 := $(FUNC_SDC_75)
 HANDOFF_SDC_func_85 := $(FUNC_SDC_85)
 HANDOFF_SDC_shift := constraints/shift.sdc
@@ -694,3 +774,4 @@ include eco/eco.mk
 include eco/layout.mk
 include eco/compare.mk
 include tb/frozen_compare.mk
+include tb/bank_compare.mk

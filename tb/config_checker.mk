@@ -54,10 +54,28 @@ config_fires = $(call config_run,$(2),$(3),$(4)); \
 	elif [ $$status -eq 0 ]; then verdict 1 "$(1): the checker's error left exit status 0"; \
 	else verdict 0 "$(1): checker fired in $$seconds s, $$message"; fi
 
+# DERIVATIVE
+# The two-bank derivative carries the ECO revision's function, so its runs are those of its own
+# description on the ECO revision's bench, with dead_cap among the watched registers.
+CONFIG_TWO_BANKS_BENCH = $(addprefix build/eco/src/,$(CONFIG_BENCH))
+CONFIG_TWO_BANKS_RUNS = $(call bench_list,design_two_banks.json,plusargs)
+CONFIG_TWO_BANKS_SOURCES = $(RTL) $(CHECKER_DEFINES) $(CONFIG_CHECKER_RTL) $(CONFIG_TWO_BANKS_BENCH)
+CONFIG_TWO_BANKS_EARLY = $(RTL) $(CHECKER_DEFINES) $(CONFIG_CHECKER_RTL) $(CONFIG_EARLY_WRITE) $(CONFIG_TWO_BANKS_BENCH)
+
 # Every bench run of the base and ECO revisions with the checker silent, then the base revision's
 # workload with a threshold write forced while the banks update, on which the checker must fire.
 # A run takes seconds, so a hung one is cut off long before the usual time-out.
 check_config_paths: SIM_TIMEOUT_S := 120
+ifeq ($(VARIANT),two_banks)
+check_config_paths:
+	@passed=0; failed=0; $(verdict_function); \
+	runs="$(CONFIG_TWO_BANKS_RUNS)"; [ -n "$$runs" ]; \
+	verdict $$? "runs: $$(echo $$runs | wc -w) of the two-bank derivative in its design description"; \
+	for plusarg in $$runs; do name=$${plusarg#*=}; \
+		$(call config_silent,two_banks $$name,$(CONFIG_TWO_BANKS_SOURCES),$(CONFIG_PATHS)/two_banks/$$name,$$plusarg); done; \
+	$(call config_fires,early write,$(CONFIG_TWO_BANKS_EARLY),$(CONFIG_PATHS)/early_write,+test=workload); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+else
 check_config_paths: eco_source
 	@passed=0; failed=0; $(verdict_function); \
 	runs="$(CONFIG_RUNS)"; eco_runs="$(CONFIG_ECO_RUNS)"; \
@@ -69,3 +87,4 @@ check_config_paths: eco_source
 		$(call config_silent,eco $$name,$(CONFIG_ECO_SOURCES),$(CONFIG_PATHS)/eco/$$name,$$plusarg); done; \
 	$(call config_fires,early write,$(CONFIG_EARLY_SOURCES),$(CONFIG_PATHS)/early_write,+test=workload); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+endif

@@ -18,7 +18,11 @@ bind eland_prf eland_config_checker #(
   .rst_n        (rst_n),
   .hold_off     (test_mode | scan_en),
   .config_value (`ELAND_CONFIG_VALUE),
+`ifdef ELAND_TWO_BANKS
+  .bank_active  ({`ELAND_BANK_ACTIVE(1), `ELAND_BANK_ACTIVE(0)})
+`else
   .bank_active  ({`ELAND_BANK_ACTIVE(3), `ELAND_BANK_ACTIVE(2), `ELAND_BANK_ACTIVE(1), `ELAND_BANK_ACTIVE(0)})
+`endif
 );
 
 `undef ELAND_CONFIG_BITS
