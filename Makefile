@@ -11,11 +11,13 @@ BUILD := build/two_banks
 RTL_FOLDER := build/eco/src/rtl
 RTL_DEFINES := ELAND_TWO_BANKS
 CHECKER_DEFINES := +define+ELAND_ECO
+VARIANT_SDC := constraints/two_banks.sdc
 else
 BUILD := build
 RTL_FOLDER := rtl
 RTL_DEFINES :=
 CHECKER_DEFINES :=
+VARIANT_SDC :=
 endif
 
 # The SRAM views are shared by both variants.
@@ -56,7 +58,8 @@ write_defs = for stage in $(1); do \
 	> $(FLOW)/logs/$$stage.def.log 2>&1 || exit 1; done
 
 # CONSTRAINTS
-# The functional constraints of a speed grade are its clock file followed by the shared file.
+# The functional constraints of a speed grade are its clock file followed by the shared file, and for
+# the derivative by its own file.
 # Synthesis keeps the released 75 MHz settings. The layout is closed against the 85 MHz grade,
 # whose setup checks are each tighter than the 75 MHz grade's and whose hold checks are the same.
 FUNC_SDC_75 := $(BUILD)/constraints/func_75.sdc
@@ -70,7 +73,7 @@ LAYOUT_SDC := $(FUNC_SDC_85)
 endif
 export FLOW_SDC := $(abspath $(LAYOUT_SDC))
 
-$(BUILD)/constraints/func_%.sdc: constraints/clock_%.sdc constraints/func.sdc
+$(BUILD)/constraints/func_%.sdc: constraints/clock_%.sdc constraints/func.sdc $(VARIANT_SDC)
 	mkdir -p $(@D) && cat $^ > $@
 
 # SRAM VIEWS
@@ -257,7 +260,7 @@ check_clock_selftest: $(RESULTS)/4_cts.odb
 # GDS layer by layer must all be the same. The GDS files differ in their header's date alone, which
 # the layer comparison does not read.
 RELEASE_BUILD ?=
-RELEASE_COMPARE := $(CHECKS)/release_compare
+RELEASE_COMPARE = $(CHECKS)/release_compare
 .PHONY: compare_release compare_release_selftest
 
 # $(call compare_builds,build folder,reference build folder,work folder)

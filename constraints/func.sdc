@@ -101,8 +101,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # specification, section Enable and drain). Their paths into the banks get two cycles for setup,
 # with hold at the launching edge. A checker bound into the design in simulation asserts that no
 # bank update reads them within two cycles of a change. In the ECO revision's layout, dead_cap is
-# the spare flop spare_flop_0, whose name the ECO keeps; in the base it drives nothing.
-set config_registers [get_cells {u_registers.threshold* u_registers.dead_mask* spare_flop_0}]
+# the spare flop spare_flop_0, whose name the ECO keeps; in the base it drives nothing. Netlists
+# without spares have no such flop, and the two-bank derivative adds its own dead_cap register in
+# its own constraints.
+set config_registers [concat [get_cells {u_registers.threshold* u_registers.dead_mask*}] [get_cells -quiet spare_flop_0]]
 set bank_cells [get_cells g_bank*]
 set_multicycle_path -setup 2 -from $config_registers -to $bank_cells
 set_multicycle_path -hold 1 -from $config_registers -to $bank_cells

@@ -9,7 +9,7 @@ gds = "build/two_banks/flow/results/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/clock_75.sdc", "constraints/func.sdc"]
+sdc = ["constraints/clock_75.sdc", "constraints/func.sdc", "constraints/two_banks.sdc"]
 
 [[mode]]
 name = "shift"
