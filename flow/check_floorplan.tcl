@@ -14,9 +14,18 @@ set supply_layer met5
 set pin_counts {west 136 east 66 south 107}
 set core_chains {0 1 2 3 4 5 6}
 set apb_chain 7
-set rows {
-  north {MX index0 index1 bank1 bank0}
-  south {R0 index3 index2 bank2 bank3}
+
+# Each variant's rows from the west with their orientation, and whether it has the ECO kit with its
+# spare flops and the placement room beside the banks.
+set plans {
+  four_banks {
+    rows {north {MX index0 index1 bank1 bank0} south {R0 index3 index2 bank2 bank3}}
+    eco_kit 1
+  }
+  two_banks {
+    rows {north {MX index0 index1 bank0} south {R0 index3 index2 bank1}}
+    eco_kit 0
+  }
 }
 
 source [file join [file dirname [info script]] check_report.tcl]
@@ -35,6 +44,16 @@ proc um {value} { return [expr {double($value) / $::dbu}] }
 proc within {value low high} { return [expr {$value >= $low - 1e-6 && $value <= $high + 1e-6}] }
 
 # INPUTS
+set variant [expr {[info exists ::env(ELAND_VARIANT)] ? $::env(ELAND_VARIANT) : "four_banks"}]
+check "variant" {
+  list [dict exists $plans $variant] "$variant, planned [dict keys $plans]"
+}
+if {![dict exists $plans $variant]} finish
+set rows [dict get $plans $variant rows]
+set eco_kit [dict get $plans $variant eco_kit]
+set planned [concat {*}[lmap {row plan} $rows { lrange $plan 1 end }]]
+set expected_macros [concat [lsort [lsearch -all -inline $planned index*]] [lsort [lsearch -all -inline $planned bank*]]]
+
 set required {DEF_IN TECH_LEF SC_LEF ADDITIONAL_LEFS SYNTH_NETLIST_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
   MIN_CLK_ROUTING_LAYER IO_PLACER_H IO_PLACER_V}
 set missing {}
@@ -112,7 +131,7 @@ check "starting utilization" {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  set ok [expr {![llength $unknown] && $macro_count == 8 && $cell_area > 0
+  set ok [expr {![llength $unknown] && $macro_count == [llength $expected_macros] && $cell_area > 0
     && abs($utilization - $utilization_target) <= $utilization_tolerance}]
   set detail [format "%.2f%%, target %.0f%% (cells %.0f um2, %d macros %.0f um2, core %.0f um2)" \
     $utilization $utilization_target $cell_area $macro_count $macro_area $core_area]
@@ -135,7 +154,6 @@ foreach inst [$block getInsts] {
     lappend strays $name
   }
 }
-set expected_macros {index0 index1 index2 index3 bank0 bank1 bank2 bank3}
 check "macros" {
   set problems $strays
   foreach key $expected_macros {
@@ -148,7 +166,8 @@ check "macros" {
   foreach key [dict keys $macros] {
     if {$key ni $expected_macros} { lappend problems "unplanned $key" }
   }
-  list [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems ", "] : "four index and four state macros"}]
+  set banks [llength [lsearch -all $expected_macros bank*]]
+  list [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems ", "] : "four index and $banks state macros"}]
 }
 
 proc macro_box {key} {
@@ -177,20 +196,24 @@ dict for {row plan} $rows {
     }
   }
 
-  lassign $keys first second third fourth
-  set gaps [list \
-    "end channel $row west" [expr {[lindex [macro_box $first] 0] - $core_x0}] $end_channel \
-    "like gap $row $first $second" [expr {[lindex [macro_box $second] 0] - [lindex [macro_box $first] 2]}] $like_gap \
-    "like gap $row $third $fourth" [expr {[lindex [macro_box $fourth] 0] - [lindex [macro_box $third] 2]}] $like_gap \
-    "end channel $row east" [expr {$core_x1 - [lindex [macro_box $fourth] 2]}] $end_channel]
+  # Like gaps stand between two index macros and between two banks.
+  set gaps [list "end channel $row west" [expr {[lindex [macro_box [lindex $keys 0]] 0] - $core_x0}] $end_channel]
+  foreach west [lrange $keys 0 end-1] east [lrange $keys 1 end] {
+    if {[regsub {\d+$} $west ""] eq [regsub {\d+$} $east ""]} {
+      lappend gaps "like gap $row $west $east" [expr {[lindex [macro_box $east] 0] - [lindex [macro_box $west] 2]}] $like_gap
+    }
+  }
+  lappend gaps "end channel $row east" [expr {$core_x1 - [lindex [macro_box [lindex $keys end]] 2]}] $end_channel
   foreach {name width target} $gaps {
     check $name {
       list [within $width $target [expr {$target + $channel_tolerance}]] [format "%.2f um, target %.0f um" $width $target]
     }
   }
 
+  set last_index [lindex [lsearch -all -inline $keys index*] end]
+  set first_bank [lindex [lsearch -all -inline $keys bank*] 0]
   check "index to bank gap $row" {
-    set width [expr {[lindex [macro_box $third] 0] - [lindex [macro_box $second] 2]}]
+    set width [expr {[lindex [macro_box $first_bank] 0] - [lindex [macro_box $last_index] 2]}]
     list [expr {$width >= $like_gap}] [format "%.2f um, at least %.0f um" $width $like_gap]
   }
 
@@ -241,8 +264,9 @@ foreach key $expected_macros {
   }
 }
 
-# The room for the later revision lies against each bank's read-port edge, facing the middle channel.
-foreach key {bank0 bank1 bank2 bank3} {
+# The room for the later revision lies against each bank's read-port edge, facing the middle channel,
+# where the ECO kit is laid out.
+foreach key [expr {$eco_kit ? [lsearch -all -inline $expected_macros bank*] : {}}] {
   check "placement room $key" {
     set inst [lindex [dict get $macros $key] 0]
     set box [$inst getBBox]
@@ -316,8 +340,8 @@ check "ports in the pin plan" {
   list [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : $pin_counts}]
 }
 
-set middle_y0 [tcl::mathfunc::max {*}[lmap key {index3 index2 bank2 bank3} { lindex [macro_box $key] 3 }]]
-set middle_y1 [tcl::mathfunc::min {*}[lmap key {index0 index1 bank1 bank0} { lindex [macro_box $key] 1 }]]
+set middle_y0 [tcl::mathfunc::max {*}[lmap key [lrange [dict get $rows south] 1 end] { lindex [macro_box $key] 3 }]]
+set middle_y1 [tcl::mathfunc::min {*}[lmap key [lrange [dict get $rows north] 1 end] { lindex [macro_box $key] 1 }]]
 
 check "hit lane order" {
   set spans {}
@@ -342,10 +366,12 @@ foreach {name pattern} {"hit pins in the middle channel" {^hit} "road pins in th
   }
 }
 
-# The south pins stand in the gap between lane 2's index macro and bank 2, or under that index macro.
+# The south pins stand in the gap between lane 2's index macro and the bank east of it, or under
+# that index macro.
+set south_bank [lindex [lsearch -all -inline [dict get $rows south] bank*] 0]
 check "south pins in the gap" {
   set x0 [lindex [macro_box index2] 0]
-  set x1 [lindex [macro_box bank2] 0]
+  set x1 [lindex [macro_box $south_bank] 0]
   set xs [lmap port [dict keys $pins] { expr {[lindex [dict get $pins $port] 0] eq "south" ? [lindex [dict get $pins $port] 1] : [continue]} }]
   set low [tcl::mathfunc::min {*}$xs]
   set high [tcl::mathfunc::max {*}$xs]
@@ -660,7 +686,9 @@ check "spare flops" {
     if {$fault ne ""} { lappend wrong $fault }
   }
   set used [expr {[llength $spare_flops] - [llength $unused_spares] - [dict size $partly_tied]}]
-  if {![llength $spare_flops]} {
+  if {!$eco_kit} {
+    list [expr {![llength $spare_flops]}] "[llength $spare_flops] spare flops, none planned without the ECO kit"
+  } elseif {![llength $spare_flops]} {
     list 0 "no spare flop named spare_flop_N"
   } elseif {[llength $wrong]} {
     list 0 "[llength $wrong] of [llength $spare_flops] wrong: [join $wrong {; }]"

@@ -1,8 +1,8 @@
 # CLOCK DISTRIBUTION
 # The upper levels of the clock tree are laid out here, from the sinks, before the tree builder
-# runs. The clock enters at the south edge, in the gap between lane 2's index macro and bank 2. A cell
-# at the pin drives the trunk north into the middle channel, to the root of a tree whose leaves are
-# tap points over the sink clusters.
+# runs. The clock enters at the south edge, in the gap between lane 2's index macro and the bank
+# east of it. A cell at the pin drives the trunk north into the middle channel, to the root of a tree
+# whose leaves are tap points over the sink clusters.
 #   - The sinks (flop clock pins, clock gates, SRAM clock pins) are split in two at the median of
 #     their longer extent and each half again, so that every node has four children of equal sink
 #     count; each tap stands at the median of its sinks and each node at the mean of its children.

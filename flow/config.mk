@@ -24,7 +24,12 @@ export SDC_FILE = $(FLOW_SDC)
 # which both corners read.
 VIEWS_DIR ?= $(PROJECT_DIR)/build/views
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+# The two-bank derivative (ELAND_VARIANT two_banks) has six macros of one kind.
+ifeq ($(ELAND_VARIANT),two_banks)
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8
+else
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+endif
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lib)
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
@@ -38,13 +43,26 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_* sky13
   sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
 
 # FLOORPLAN
-# Fixed from the first synthesis (300,344 um2 of cells) by flow/outline.tcl, which make outline runs:
-# 46% starting utilization at 3:2.
+# Fixed from each variant's first synthesis by flow/outline.tcl, which make outline runs: 46% starting
+# utilization at 3:2. The four-bank block had 300,344 um2 of cells, the two-bank derivative 225,544.
+ifeq ($(ELAND_VARIANT),two_banks)
+export DIE_AREA ?= 0 0 2530.92 1697.28
+export CORE_AREA ?= 10.12 10.88 2520.80 1686.40
+else
 export DIE_AREA ?= 0 0 2699.74 1808.80
 export CORE_AREA ?= 10.12 10.88 2689.62 1797.92
+endif
 # Pins are placed with the floorplan, which makes the flow skip its own pin placement.
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+# The four-bank block keeps the ECO kit of spare cells by its banks and register block, with room
+# for it beside each bank's read port. The derivative already carries the ECO's function, so it
+# keeps only the uniform spare array.
+ifeq ($(ELAND_VARIANT),two_banks)
+export ECO_KIT = 0
+else
+export ECO_KIT = 1
+endif
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
@@ -73,8 +91,15 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_distribution.tcl
 # The leaf trees are built of clkinv_16, in clusters of up to 32 sinks within 100 um. An inverter stage
 # drives the long hops of this die with half the cells of a buffer stage. The layout tool's own options
 # for the tree (skew limit, slew aim, no timing-driven skew) stand in tools/tools.mk.
+# The derivative's clusters span 80 um at most, because at 100 um the tree builder could not finish
+# its tree of inverters, while buffers or 80 um clusters built it on the same placement.
+ifeq ($(ELAND_VARIANT),two_banks)
+CLOCK_CLUSTER_DIAMETER = 80
+else
+CLOCK_CLUSTER_DIAMETER = 100
+endif
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -tree_buf sky130_fd_sc_hd__clkinv_16 \
-  -sink_clustering_size 32 -sink_clustering_max_diameter 100 $(CTS_TOOL_ARGS)
+  -sink_clustering_size 32 -sink_clustering_max_diameter $(CLOCK_CLUSTER_DIAMETER) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export FLOW_CONSTRAINTS = $(SDC_FILE)

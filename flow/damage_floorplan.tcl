@@ -31,35 +31,42 @@ foreach iterm [$net getITerms] {
 # SCAN INPUT OF CHAIN 7 REMOVED
 odb::dbBTerm_destroy [$block findBTerm {scan_in[7]}]
 
-# SPARE FLOP 1 SPLICED INTO CHAIN 5 AFTER ITS TENTH FLOP
-# Its D, SCE and RESET_B stay on their tie net.
-set net [[$block findBTerm {scan_in[5]}] getNet]
-for {set count 0} {$count < 10} {incr count} {
-  set flop NULL
+# SPARE FLOPS
+# Two spare flops of the four-bank block's ECO kit are wired wrongly. The derivative plans none, so
+# one is added there.
+if {[$block findInst spare_flop_1] ne "NULL"} {
+  # SPARE FLOP 1 SPLICED INTO CHAIN 5 AFTER ITS TENTH FLOP
+  # Its D, SCE and RESET_B stay on their tie net.
+  set net [[$block findBTerm {scan_in[5]}] getNet]
+  for {set count 0} {$count < 10} {incr count} {
+    set flop NULL
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} { set flop [$iterm getInst] }
+    }
+    if {$flop eq "NULL"} { error "chain 5 holds no scan input on [$net getName]" }
+    set net [[$flop findITerm Q] getNet]
+  }
+  set spare [$block findInst spare_flop_1]
+  set spliced [odb::dbNet_create $block spare_flop_1_chain]
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} { set flop [$iterm getInst] }
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      $iterm disconnect
+      $iterm connect $spliced
+    }
   }
-  if {$flop eq "NULL"} { error "chain 5 holds no scan input on [$net getName]" }
-  set net [[$flop findITerm Q] getNet]
-}
-set spare [$block findInst spare_flop_1]
-set spliced [odb::dbNet_create $block spare_flop_1_chain]
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    $iterm disconnect
-    $iterm connect $spliced
-  }
-}
-[$spare findITerm SCD] disconnect
-[$spare findITerm SCD] connect $net
-[$spare findITerm Q] connect $spliced
+  [$spare findITerm SCD] disconnect
+  [$spare findITerm SCD] connect $net
+  [$spare findITerm Q] connect $spliced
 
-# SPARE FLOP 0 RESET FROM THE CONTROL REGISTER
-foreach inst [$block getInsts] {
-  if {[regexp {^u_registers\.enable\$} [$inst getName]]} { set enable $inst }
+  # SPARE FLOP 0 RESET FROM THE CONTROL REGISTER
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_registers\.enable\$} [$inst getName]]} { set enable $inst }
+  }
+  set spare [$block findInst spare_flop_0]
+  [$spare findITerm RESET_B] disconnect
+  [$spare findITerm RESET_B] connect [[$enable findITerm RESET_B] getNet]
+} else {
+  odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__sdfrtp_1] spare_flop_0
 }
-set spare [$block findInst spare_flop_0]
-[$spare findITerm RESET_B] disconnect
-[$spare findITerm RESET_B] connect [[$enable findITerm RESET_B] getNet]
 
 write_def $::env(DEF_OUT)

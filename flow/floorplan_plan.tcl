@@ -35,7 +35,7 @@ proc find_macros {} {
     set name [$inst getName]
     if {[regexp {lane\D{0,3}([0-3])} $name -> lane] && ![regexp {bank} $name]} {
       dict lappend found index$lane $inst
-    } elseif {[regexp {bank\D{0,3}([0-3])} $name -> bank]} {
+    } elseif {[regexp {bank\D{0,3}(\d+)} $name -> bank]} {
       dict lappend found bank$bank $inst
     } else {
       error "macro $name belongs to no lane or bank"
@@ -44,12 +44,27 @@ proc find_macros {} {
   foreach key [dict keys $found] {
     if {[llength [dict get $found $key]] != 1} { error "$key has [llength [dict get $found $key]] macros" }
   }
-  set bank_count [llength [lsearch -all [dict keys $found] bank*]]
   foreach lane {0 1 2 3} {
     if {![dict exists $found index$lane]} { error "no index macro for lane $lane" }
   }
-  if {$bank_count != 4} { error "the rows are planned for four banks, found $bank_count" }
+  # The banks are shared out evenly between the rows, so their count must be even.
+  set bank_count [llength [lsearch -all [dict keys $found] bank*]]
+  if {$bank_count < 2 || $bank_count % 2} { error "the rows take an even number of banks, found $bank_count" }
+  for {set bank 0} {$bank < $bank_count} {incr bank} {
+    if {![dict exists $found bank$bank]} { error "no macro for bank $bank of $bank_count" }
+  }
   return $found
+}
+
+# The macros of each row from the west. The north row holds lanes 0 and 1 and then the first half
+# of the banks, the highest first. The south row holds lanes 3 and 2 and then the other half, the
+# lowest first. Four banks give banks 1 and 0 in the north and 2 and 3 in the south.
+proc macro_rows {keys} {
+  set banks [lsort -dictionary [lsearch -all -inline $keys bank*]]
+  set half [expr {[llength $banks] / 2}]
+  return [list \
+    north [list index0 index1 {*}[lreverse [lrange $banks 0 [expr {$half - 1}]]]] \
+    south [list index3 index2 {*}[lrange $banks $half end]]]
 }
 
 proc macro_size {inst} {
@@ -71,28 +86,32 @@ proc top_edge_above {limit} {
   return [expr {$steps * $::floorplan(grid_pitch) + $::floorplan(grid_offset)}]
 }
 
-# Places of all eight macros as a dict: key -> {inst x y orient width height}, lower left corner
-# of the placed outline. North row from the west: lanes 0 and 1, banks 1 and 0, mirrored so that
-# read ports face the middle channel. South row from the west: lanes 3 and 2, banks 2 and 3.
+# Places of all macros as a dict: key -> {inst x y orient width height}, lower left corner of the
+# placed outline. The north row is mirrored so that read ports face the middle channel. In each row
+# the index macros stand from the west end and the banks from the east end.
 proc macro_plan {} {
   lassign [core_box] core_x0 core_y0 core_x1 core_y1
   set macros [find_macros]
-  set rows {
-    north {index0 index1 bank1 bank0}
-    south {index3 index2 bank2 bank3}
-  }
   set plan {}
-  dict for {row keys} $rows {
-    lassign $keys west_index east_index west_bank east_bank
+  dict for {row keys} [macro_rows [dict keys $macros]] {
+    set indexes [lsearch -all -inline $keys index*]
+    set banks [lsearch -all -inline $keys bank*]
+
     # Each macro is snapped to the site grid before the next is placed from it, so no gap falls short.
     set site $::floorplan(site_width)
-    set x($west_index) [snap_up [expr {$core_x0 + $::floorplan(end_channel)}] $site]
-    lassign [macro_size [dict get $macros $west_index]] index_width
-    set x($east_index) [snap_up [expr {$x($west_index) + $index_width + $::floorplan(like_gap)}] $site]
-    lassign [macro_size [dict get $macros $east_bank]] bank_width
-    set x($east_bank) [snap_down [expr {$core_x1 - $::floorplan(end_channel) - $bank_width}] $site]
-    lassign [macro_size [dict get $macros $west_bank]] bank_width
-    set x($west_bank) [snap_down [expr {$x($east_bank) - $::floorplan(like_gap) - $bank_width}] $site]
+    set edge [expr {$core_x0 + $::floorplan(end_channel)}]
+    foreach key $indexes {
+      set x($key) [snap_up $edge $site]
+      lassign [macro_size [dict get $macros $key]] width
+      set edge [expr {$x($key) + $width + $::floorplan(like_gap)}]
+    }
+    set edge [expr {$core_x1 - $::floorplan(end_channel)}]
+    foreach key [lreverse $banks] {
+      lassign [macro_size [dict get $macros $key]] width
+      set x($key) [snap_down [expr {$edge - $width}] $site]
+      set edge [expr {$x($key) - $::floorplan(like_gap)}]
+    }
+
     foreach key $keys {
       set inst [dict get $macros $key]
       lassign [macro_size $inst] width height
@@ -106,10 +125,10 @@ proc macro_plan {} {
       }
       dict set plan $key [list $inst $left [expr {$top - $height}] $orient $width $height]
     }
-  }
 
-  # The index-to-bank gap takes what the row leaves.
-  foreach {row west east} {north index1 bank1 south index2 bank2} {
+    # The index-to-bank gap takes what the row leaves.
+    set west [lindex $indexes end]
+    set east [lindex $banks 0]
     lassign [dict get $plan $west] - west_x - - west_width
     lassign [dict get $plan $east] - east_x
     set gap [expr {$east_x - $west_x - $west_width}]
@@ -126,9 +145,15 @@ proc planned_box {plan key} {
 
 # The middle channel between the rows, {y0 y1}.
 proc middle_channel {plan} {
+  set rows [macro_rows [dict keys $plan]]
   set bottom 0
   set top 1e9
-  foreach key {index3 index2 bank2 bank3} { set bottom [expr {max($bottom, [lindex [planned_box $plan $key] 3])}] }
-  foreach key {index0 index1 bank1 bank0} { set top [expr {min($top, [lindex [planned_box $plan $key] 1])}] }
+  foreach key [dict get $rows south] { set bottom [expr {max($bottom, [lindex [planned_box $plan $key] 3])}] }
+  foreach key [dict get $rows north] { set top [expr {min($top, [lindex [planned_box $plan $key] 1])}] }
   return [list $bottom $top]
+}
+
+# The first bank from the west in the south row, which ends the gap that takes the south pins.
+proc south_bank {plan} {
+  return [lindex [lsearch -all -inline [dict get [macro_rows [dict keys $plan]] south] bank*] 0]
 }

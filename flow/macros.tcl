@@ -36,16 +36,19 @@ add_blockage $core_x0 $middle_y1 $core_x1 $core_y1 1
 add_blockage $core_x0 $core_y0 $core_x1 $middle_y0 1
 
 # PLACEMENT ROOM
-# Each bank's update logic lies beside the macro's read port. A band there is kept to half density
-# so that the counting change of the later revision finds free sites next to it.
-set room_depth $::floorplan(room_depth)
-foreach key {bank0 bank1 bank2 bank3} {
-  lassign [planned_box $plan $key] x0 y0 x1 y1
-  if {[lindex [dict get $plan $key] 3] eq "MX"} {
-    set band [list $x0 [expr {$y0 - $room_depth}] $x1 $y0]
-  } else {
-    set band [list $x0 $y1 $x1 [expr {$y1 + $room_depth}]]
+# Each bank's update logic lies beside the macro's read port. Where the ECO kit is laid out, a band
+# there is kept to half density so that the counting change of the later revision finds free sites
+# next to it.
+if {$::env(ECO_KIT)} {
+  set room_depth $::floorplan(room_depth)
+  foreach key [lsort -dictionary [lsearch -all -inline [dict keys $plan] bank*]] {
+    lassign [planned_box $plan $key] x0 y0 x1 y1
+    if {[lindex [dict get $plan $key] 3] eq "MX"} {
+      set band [list $x0 [expr {$y0 - $room_depth}] $x1 $y0]
+    } else {
+      set band [list $x0 $y1 $x1 [expr {$y1 + $room_depth}]]
+    }
+    set room [add_blockage {*}$band]
+    $room setMaxDensity 50.0
   }
-  set room [add_blockage {*}$band]
-  $room setMaxDensity 50.0
 }

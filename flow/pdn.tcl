@@ -20,6 +20,10 @@ add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # SRAMS
 # The met5 straps run on over each macro and drop onto its met4 supply ring.
-define_pdn_grid -name sram_grid -voltage_domains CORE -macro -grid_over_boundary -halo 2.0 \
-  -cells {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $sram_masters} { lappend sram_masters [$master getName] }
+}
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -grid_over_boundary -halo 2.0 -cells $sram_masters
 add_pdn_connect -grid sram_grid -layers {met4 met5}

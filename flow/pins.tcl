@@ -52,13 +52,13 @@ set start [expr {($middle_y0 + $middle_y1 - $step * ([llength $names] - 1)) / 2.
 place_side $names east met3 $start $step
 
 # SOUTH EDGE
-# APB, test, clocks and resets stand in the gap between lane 2's index macro and bank 2, from the
-# west. Where the gap is too short they start further west, under lane 2's index macro.
+# APB, test, clocks and resets stand in the gap between lane 2's index macro and the bank east of it,
+# from the west. Where the gap is too short they start further west, under lane 2's index macro.
 set names [ports_named {scan_in* scan_en test_mode rst_n clk pclk presetn apb_psel apb_penable apb_pwrite
   apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr scan_out*}]
 set step 1.38
 lassign [planned_box $plan index2] - - gap_x0
-lassign [planned_box $plan bank2] gap_x1
+lassign [planned_box $plan [south_bank $plan]] gap_x1
 set margin [expr {$::floorplan(halo) + 10.0}]
 set needed [expr {$step * ([llength $names] - 1)}]
 set start [expr {($gap_x0 + $gap_x1 - $needed) / 2.0}]

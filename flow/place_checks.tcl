@@ -27,7 +27,10 @@ if {[regexp {(?i)warning|unconstrained|no clock|not clocked|multiple clocks|loop
 }
 
 # MACROS
-# Each macro is placed, lies inside the core and overlaps no other macro.
+# Each macro is placed, lies inside the core and overlaps no other macro. The four-bank block has
+# eight and the two-bank derivative six.
+set variant [expr {[info exists ::env(ELAND_VARIANT)] ? $::env(ELAND_VARIANT) : "four_banks"}]
+set planned_macros [dict get {four_banks 8 two_banks 6} $variant]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set boxes {}
@@ -45,14 +48,14 @@ foreach inst [$block getInsts] {
   }
   lappend boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {[llength $boxes] != 16} {
-  lappend illegal "[expr {[llength $boxes] / 2}] macros, eight planned"
+if {[llength $boxes] != 2 * $planned_macros} {
+  lappend illegal "[expr {[llength $boxes] / 2}] macros, $planned_macros planned"
 }
 if {[llength $illegal] > 0} {
   puts "FAIL macros: [join $illegal {; }]"
   incr failures
 } else {
-  puts "PASS macros: eight macros placed inside the core without overlap"
+  puts "PASS macros: $planned_macros macros placed inside the core without overlap"
 }
 
 # SUPPLIES

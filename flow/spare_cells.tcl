@@ -58,114 +58,116 @@ proc spare_cell {kind name x y tie_net} {
 # (flow/spare_kit.txt). Each of its seven nets of about 1 mm to the banks gets a buf_8 at the
 # register end. Each repair buffer gets a buf_4 beside it, and each anchor two delay cells and
 # four gates, in hand.
-
-# The 1.0 ECO closed at 75 MHz. For 85 MHz every kit gate of drive 1 is taken at drive 2, the nor3
-# and nor4 gates at drive 4 and every kit buffer below buf_4 becomes a buf_4, because on the 85 MHz
-# placement a trial ECO left such cells (an xor2_1 of bank 3's count correction, a buf_1 on 174 um of
-# wire, a nor4_2 on 96 um) over the 0.5 ns slew limit.
-proc kit_kind {kind} {
-  if {[regexp {^(buf|clkbuf)_[12]$} $kind]} { return buf_4 }
-  if {[regexp {^(nor3|nor4)_[12]$} $kind -> function]} { return ${function}_4 }
-  if {[regexp {^(.*)_1$} $kind -> function] && ![regexp {^(sdf|dly)} $kind] &&
-      [$::db findMaster sky130_fd_sc_hd__${function}_2] ne "NULL"} {
-    return ${function}_2
+# The derivative carries the ECO's function already and takes no kit (ECO_KIT 0).
+if {$::env(ECO_KIT)} {
+  # The 1.0 ECO closed at 75 MHz. For 85 MHz every kit gate of drive 1 is taken at drive 2, the nor3
+  # and nor4 gates at drive 4 and every kit buffer below buf_4 becomes a buf_4, because on the 85 MHz
+  # placement a trial ECO left such cells (an xor2_1 of bank 3's count correction, a buf_1 on 174 um of
+  # wire, a nor4_2 on 96 um) over the 0.5 ns slew limit.
+  proc kit_kind {kind} {
+    if {[regexp {^(buf|clkbuf)_[12]$} $kind]} { return buf_4 }
+    if {[regexp {^(nor3|nor4)_[12]$} $kind -> function]} { return ${function}_4 }
+    if {[regexp {^(.*)_1$} $kind -> function] && ![regexp {^(sdf|dly)} $kind] &&
+        [$::db findMaster sky130_fd_sc_hd__${function}_2] ne "NULL"} {
+      return ${function}_2
+    }
+    return $kind
   }
-  return $kind
-}
 
-set anchors [spare_anchors]
-set kit {}
-set table [open [file join [file dirname [info script]] spare_kit.txt]]
-while {[gets $table line] >= 0} {
-  if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  lassign $line anchor kind dx dy role
-  if {[regexp {^bank[0-3]_count_} $role]} continue
-  set kind [kit_kind $kind]
-  lappend kit [list $anchor $kind $dx $dy $role]
-  if {[regexp {^(count_threshold_bit[0-3](_n)?|correction_bank_bit[0-2])$} $role]} {
-    lappend kit [list $anchor buf_8 [expr {$dx + 5.0}] $dy ${role}_driver]
-  } elseif {[regexp {^buffer_[0-9]+$} $role]} {
-    lappend kit [list $anchor buf_4 $dx [expr {$dy + 2.72}] ${role}_reserve]
-  } elseif {$role eq "dead_cap"} {
-    lappend kit [list $anchor $kind $dx [expr {$dy + 2.72}] dead_cap_reserve]
-  }
-}
-close $table
-# Each bank's count correction is laid out for 85 MHz in place of the 1.0 ECO's borrow chain, which
-# put six gates behind the earliest count bit. The count bits select among terms of the correction,
-# which is static, so the latest difference bit lies three gates behind them. The three correction
-# nets get a buffer each at the bank, since twelve static gates load them there.
-set count_kit {
-  c0_local buf_4 c1_local buf_4 c2_local buf_4
-  c1_xor_c0 xor2_2 c1_or_c0 or2_2 c1_and_c0 and2_2
-  t2_case0 xor2_2 t2_case1 xor2_2 t2_case2 xor2_2
-  low_case0 and2_2 low_case1 and2_2 low_case2 and2_2
-  high_case0 or2_2 high_case1 or2_2 high_case2 or2_2
-  t1 mux2_2 t2 mux4_2 low mux4_2 high mux4_2 borrow3 mux2_2
-  bit0 xor2_4 bit1 xor2_4 bit2 xor2_4 bit3 xor2_4
-}
-foreach bank {0 1 2 3} {
-  set index 0
-  foreach {role kind} $count_kit {
-    set dx [expr {-22.0 + 7.36 * ($index % 7)}]
-    set dy [expr {-8.16 + 5.44 * ($index / 7)}]
-    lappend kit [list bank$bank $kind $dx $dy bank${bank}_count_$role]
-    incr index
-  }
-}
-
-# Six more buf_4 stand by each anchor for 85 MHz. A trial ECO had used every buffer within 100 um
-# of the register block and took spares 110 to 140 um away for its repair, whose long wires broke the
-# slew limit again.
-foreach anchor [dict keys $anchors] {
-  set index 0
-  foreach {kind dx dy} {dlygate4sd3_1 -12.0 -8.16 dlygate4sd3_1 12.0 -8.16 nand2_2 -12.0 8.16
-                        nor2_2 12.0 8.16 inv_2 -6.0 10.88 o21ai_2 6.0 10.88
-                        buf_4 -20.0 -2.72 buf_4 20.0 -2.72 buf_4 -20.0 2.72 buf_4 20.0 2.72
-                        buf_4 -20.0 -13.6 buf_4 20.0 13.6} {
-    lappend kit [list $anchor $kind $dx $dy ${anchor}_reserve_[incr index]]
-  }
-}
-
-# The kit's flops stand on the control register's gated clock, so the base tree carries them.
-set enable ""
-foreach inst [$block getInsts] {
-  if {[regexp {^u_registers\.enable\$} [$inst getName]]} { set enable $inst }
-}
-set control_clock [[[control_clock_gate $enable] findITerm GCLK] getNet]
-set kit_cells 0
-set kit_flops 0
-set kit_ties {}
-foreach row $kit {
-  lassign $row anchor kind dx dy role
-  lassign [dict get $anchors $anchor] anchor_x anchor_y
-  set x [expr {$anchor_x + [to_dbu $dx]}]
-  set y [expr {$anchor_y + [to_dbu $dy]}]
-
-  # the nearest tie within 20 um that has room, or a new one here
-  set tie_net ""
-  foreach {net place} $kit_ties {
-    lassign $place tie_x tie_y
-    if {abs($tie_x - $x) + abs($tie_y - $y) <= [to_dbu 20.0] && [llength [$net getITerms]] <= $inputs_per_tie} {
-      set tie_net $net
-      break
+  set anchors [spare_anchors]
+  set kit {}
+  set table [open [file join [file dirname [info script]] spare_kit.txt]]
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line anchor kind dx dy role
+    if {[regexp {^bank[0-3]_count_} $role]} continue
+    set kind [kit_kind $kind]
+    lappend kit [list $anchor $kind $dx $dy $role]
+    if {[regexp {^(count_threshold_bit[0-3](_n)?|correction_bank_bit[0-2])$} $role]} {
+      lappend kit [list $anchor buf_8 [expr {$dx + 5.0}] $dy ${role}_driver]
+    } elseif {[regexp {^buffer_[0-9]+$} $role]} {
+      lappend kit [list $anchor buf_4 $dx [expr {$dy + 2.72}] ${role}_reserve]
+    } elseif {$role eq "dead_cap"} {
+      lappend kit [list $anchor $kind $dx [expr {$dy + 2.72}] dead_cap_reserve]
     }
   }
-  if {$tie_net eq ""} {
-    set tie_net [new_tie spare_kit $x $y]
-    lappend kit_ties $tie_net [list $x $y]
+  close $table
+  # Each bank's count correction is laid out for 85 MHz in place of the 1.0 ECO's borrow chain, which
+  # put six gates behind the earliest count bit. The count bits select among terms of the correction,
+  # which is static, so the latest difference bit lies three gates behind them. The three correction
+  # nets get a buffer each at the bank, since twelve static gates load them there.
+  set count_kit {
+    c0_local buf_4 c1_local buf_4 c2_local buf_4
+    c1_xor_c0 xor2_2 c1_or_c0 or2_2 c1_and_c0 and2_2
+    t2_case0 xor2_2 t2_case1 xor2_2 t2_case2 xor2_2
+    low_case0 and2_2 low_case1 and2_2 low_case2 and2_2
+    high_case0 or2_2 high_case1 or2_2 high_case2 or2_2
+    t1 mux2_2 t2 mux4_2 low mux4_2 high mux4_2 borrow3 mux2_2
+    bit0 xor2_4 bit1 xor2_4 bit2 xor2_4 bit3 xor2_4
+  }
+  foreach bank {0 1 2 3} {
+    set index 0
+    foreach {role kind} $count_kit {
+      set dx [expr {-22.0 + 7.36 * ($index % 7)}]
+      set dy [expr {-8.16 + 5.44 * ($index / 7)}]
+      lappend kit [list bank$bank $kind $dx $dy bank${bank}_count_$role]
+      incr index
+    }
   }
 
-  if {[string match sdf* $kind]} {
-    set inst [spare_cell $kind spare_flop_$kit_flops $x $y $tie_net]
-    [$inst findITerm CLK] connect $control_clock
-    incr kit_flops
-  } else {
-    spare_cell $kind spare_kit_$role $x $y $tie_net
+  # Six more buf_4 stand by each anchor for 85 MHz. A trial ECO had used every buffer within 100 um
+  # of the register block and took spares 110 to 140 um away for its repair, whose long wires broke the
+  # slew limit again.
+  foreach anchor [dict keys $anchors] {
+    set index 0
+    foreach {kind dx dy} {dlygate4sd3_1 -12.0 -8.16 dlygate4sd3_1 12.0 -8.16 nand2_2 -12.0 8.16
+                          nor2_2 12.0 8.16 inv_2 -6.0 10.88 o21ai_2 6.0 10.88
+                          buf_4 -20.0 -2.72 buf_4 20.0 -2.72 buf_4 -20.0 2.72 buf_4 20.0 2.72
+                          buf_4 -20.0 -13.6 buf_4 20.0 13.6} {
+      lappend kit [list $anchor $kind $dx $dy ${anchor}_reserve_[incr index]]
+    }
   }
-  incr kit_cells
+
+  # The kit's flops stand on the control register's gated clock, so the base tree carries them.
+  set enable ""
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_registers\.enable\$} [$inst getName]]} { set enable $inst }
+  }
+  set control_clock [[[control_clock_gate $enable] findITerm GCLK] getNet]
+  set kit_cells 0
+  set kit_flops 0
+  set kit_ties {}
+  foreach row $kit {
+    lassign $row anchor kind dx dy role
+    lassign [dict get $anchors $anchor] anchor_x anchor_y
+    set x [expr {$anchor_x + [to_dbu $dx]}]
+    set y [expr {$anchor_y + [to_dbu $dy]}]
+
+    # the nearest tie within 20 um that has room, or a new one here
+    set tie_net ""
+    foreach {net place} $kit_ties {
+      lassign $place tie_x tie_y
+      if {abs($tie_x - $x) + abs($tie_y - $y) <= [to_dbu 20.0] && [llength [$net getITerms]] <= $inputs_per_tie} {
+        set tie_net $net
+        break
+      }
+    }
+    if {$tie_net eq ""} {
+      set tie_net [new_tie spare_kit $x $y]
+      lappend kit_ties $tie_net [list $x $y]
+    }
+
+    if {[string match sdf* $kind]} {
+      set inst [spare_cell $kind spare_flop_$kit_flops $x $y $tie_net]
+      [$inst findITerm CLK] connect $control_clock
+      incr kit_flops
+    } else {
+      spare_cell $kind spare_kit_$role $x $y $tie_net
+    }
+    incr kit_cells
+  }
+  puts "spares: ECO kit of $kit_cells cells, $kit_flops of them flops on [$control_clock getName]"
 }
-puts "spares: ECO kit of $kit_cells cells, $kit_flops of them flops on [$control_clock getName]"
 
 # ARRAY
 # Small modules of gates on a square grid over the standard-cell area, each with its own ties,
