@@ -242,4 +242,44 @@ dict for {leaf pins} $leaf_sinks {
   puts [format "leaf balance: %-40s latest sink from %.3f to %.3f ns" $leaf $before $now]
 }
 puts "leaf balance: $leaf_sized drivers taken smaller, $leaf_added delay cells added"
+
+# DRIVER SLEW
+# Routing took the slew at the tree's inner loads up to 0.055 ns above the placement estimate, against
+# the design's limit of 0.5 ns at the slow corner. A driver that the tree builder made, whose loads see
+# more than 0.40 ns here, is taken to the next size of its kind until they see less. In the two-bank
+# derivative one gated subtree's inv_1 root left 0.535 ns at its two leaf drivers after routing.
+set driver_slew 0.40   ;# ns at the slow corner, on placement estimates
+set driver_sized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [$inst isDoNotTouch]} continue
+  set master [[$inst getMaster] getName]
+  set kind ""
+  foreach candidate $leaf_kinds {
+    if {[regexp "^${candidate}_(\\d+)$" $master -> drive]} { set kind $candidate }
+  }
+  if {$kind eq ""} continue
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] }
+    }
+  }
+  if {![llength $loads]} continue
+  set before [leaf_slew $loads]
+  set now $before
+  foreach larger {2 4 6 8 12 16} {
+    if {$now <= $driver_slew} break
+    if {$larger <= $drive || [[ord::get_db] findMaster ${kind}_$larger] eq "NULL"} continue
+    replace_cell [get_cells $name] [get_lib_cells */${kind}_$larger]
+    set now [leaf_slew $loads]
+  }
+  if {$now != $before} {
+    puts [format "driver slew: %-40s %s to %s, slew at its loads from %.3f to %.3f ns" $name $master \
+      [[$inst getMaster] getName] $before $now]
+    incr driver_sized
+  }
+}
+puts "driver slew: $driver_sized drivers taken larger"
 global_connect
