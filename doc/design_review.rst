@@ -76,3 +76,28 @@ The plan for lowering the block's power on the 2.0 layouts was checked by readin
    "P3", "Downsizing after routing spends slack that the metal-only ECO needs, because the base timer sees the ECO kit tied and the ECO may resize no cell.", "medium", "No slack recovery stage is in the flow: the layout tool's power recovery, tried with the cells of the ECO's paths held, changed no cell. The ECO is run on each candidate base, and a base is accepted only when its trial ECO meets its paths at both grades (a base with a tree of clkinv_8 was refused on its trial ECO).", "the ECO revision's sign-off at both grades; the ECO path groups in runs/power_recovery.rst"
    "P4", "The power figure can fall while sustained power does not, for example with a gate that closes only when nothing is queued, or a narrower window.", "medium", "The workload run, mode, corner and whole-run window are fixed in the locked limits. A page valid gate opens on every write into its group, so while the banks update every cycle 15 of the 16 groups of a page stay closed, and the gain is not one of idle time.", "sign-off power, with workload_ns and workload_energy_nj, in runs/power_recovery.rst"
    "P5", "The ECO revision must meet the same goal with no cell changed, and its count correction switches on every update.", "medium", "The ECO revision's power is judged by its own sign-off at 85 MHz and recorded beside the base's.", "sign-off power and goals on eland_prf_85_eco"
+
+Release 3.0: the two-bank derivative
+-------------------------------------
+
+The plan for the two-bank derivative was checked in the same way, by reading and arithmetic on the plan.
+Its rows carry their own numbers D1 to D5.
+
+.. csv-table::
+   :header: "id", "failing case", "severity", "fix", "covered by"
+   :widths: 4, 40, 7, 29, 20
+
+   "D1", "The bench's hit-rate checks are written for four banks. A bench run with two banks fails the workload, unequal-link and review rate checks (643, 632 and 627 hits per kcycle against 990) on a correct design, and a locked bench could not learn the bank count, so the derivative could never pass.", "high", "The bench is not locked during this release. Its rate checks, and any check of ``ID``, take the bank count. At four banks every run, check and figure stays as released in 2.1, and the bench is locked again once the derivative's checks have landed.", "sign-off bench of the four configurations of 2.1 with the figures of 2.1, sign-off bench of eland_prf_two_banks, and the bench's four-bank logs compared with those of the 2.1 bench"
+   "D2", "A bound taken from the banks alone is too high on unequal links. With 40, 20, 20 and 20 hits per event, lane 0 needs 160 lookup cycles per event at four cycles a hit, so no design passes more than 625 hits per kcycle, while the busier bank allows about 643. The check fails a correct design by about 3%.", "medium", "The bound is the smaller of the busiest lane at four lookup cycles per hit and the busier bank at one update slot per cycle with each event's closing marker counted, over the run's measured window, with a tolerance (specification, section Rates).", "workload, unequal and review at two banks, each printing its measured rate beside its bound"
+   "D3", "The plan claimed the same roads as the four-bank block. A pattern updated from all four lanes at threshold 6 fires with the flags and slots of whichever updates reach its bank first, and two banks serve the lanes in another order than four do, so flags, slots and count can differ. The blocks can also stop one event apart after ``CTRL.enable`` is cleared.", "medium", "The claim is narrowed to the same pattern IDs per event in ordinary operation, with a road's fields those up to the update that fired it and the stop event free. The interface and the integration notes say so.", "the bench's model comparison at two banks, and make compare_bank_counts (the pattern IDs per event of both blocks over the bench's runs)"
+   "D4", "The four-bank scripts must change for the derivative. The macro script put banks 1 and 0 in the north row, and four 683.1 um macros with their channels need 2,892 um of row against a core of about 2,520 um. The define and ``ID`` need an RTL change too, and no planned check showed that the four-bank layout was still the released one.", "medium", "The edited RTL without the define is proved equivalent to the RTL of 2.1, and the four-bank build with the generalized scripts is compared with a build of the release commit before the derivative's first layout lands.", "equivalence of the edited RTL with that of 2.1, whose elaborated references are identical (make check_release_rtl), and make compare_release (netlist, DEF and GDS by layer of the four-bank build against a build of the release commit)"
+   "D5", "The middle channel is about 727 um, not 840, at 1,680 um of core less two rows of 416.54 um and two 60 um outer channels. Without the outer channels, port 0's write pins and the outer read-address pins have no routing room and the update loop cannot reach its write pins.", "low", "The figure is corrected and the outer channels are kept as in the four-bank block. At the derived core height of 1,675.52 um the channel is about 722 um before the macro edges are snapped to the grid. The loop's route round a 683 um macro, about 1.1 to 1.5 mm, is budgeted at 75 MHz (specification, section Update loop).", "the derivative's floorplan check (channels, keep-outs, pin sides) and its sign-off slack on the update loop at ss"
+
+Budgets that were recomputed and found to hold:
+
+- Macros of 1.707 mm2, a core of about 4.23 mm2 (2,520 x 1,680 um) and a die of about 4.3 mm2.
+- Three macros per row, with about 371 um to spare at that core width.
+- The pins per edge (136 west, 66 east, 107 south).
+- State addressing of 512 words by page and pattern ID bits 8 to 1.
+- A latency of 11 cycles, and about 2.9 survivors per hit as the bench figures imply.
+- About 33,700 placed cells against the ceiling of 40,000.

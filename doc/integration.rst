@@ -7,7 +7,8 @@ with its supply straps on met5. Four copies go on the chip, one per detector sec
 with the same outline, pins, grid and clock tree: the base revision and the ECO revision, which adds
 ``CTRL.dead_cap``. The ECO revision is a metal-only change of the base, so the two share every base
 layer and differ only in the masks listed under Revisions. The ports, word formats and the register map of both are in the Eland-PRF interface.
-These notes give what the chip needs around the block.
+These notes give what the chip needs around the block. A two-bank derivative of the block, smaller and
+for a sector whose hit load two banks can take, is described under Two-bank derivative.
 
 Clocks
 ======
@@ -146,3 +147,35 @@ eland_prf_shift.sdc            constraints of the scan shift mode
 The timing models leave out the ports' driving cells, so the chip's own drivers count once. Timing
 through the SRAMs, their power and the drop rest on the kit's typical-only SRAM views and are estimates
 at ss and ff, with 10% more derate on the macros.
+
+Two-bank derivative
+===================
+
+The two-bank derivative is the same block with two state banks instead of four, for a sector whose hit
+load two banks can take. It has the ports, budgets, resets, scan ports and register map of the ECO
+revision, and its differences at the ports and registers are given in the Eland-PRF interface (section
+Two-bank derivative). It carries the ECO's function, so it comes in one revision, with ``CTRL.dead_cap``
+at 0 after reset.
+
+===========================  ====================================  ====================================
+item                         four-bank block                       two-bank derivative
+===========================  ====================================  ====================================
+die                          2699.74 x 1808.80 um, 4.883 mm2       2530.92 x 1697.28 um, 4.296 mm2
+SRAMs                        eight                                 six, all 512x32
+speed grades                 75 and 85 MHz                         75 MHz
+revisions                    base and ECO                          one, with ``CTRL.dead_cap``
+views                        build/handoff/base/ and eco/          build/two_banks/handoff/base/
+===========================  ====================================  ====================================
+
+- The pins stand on the same sides in the same order, with the same budgets (section Ports and
+  budgets). Their positions differ with the outline, and the derivative's abstract gives them, as it
+  gives the met5 supply straps.
+- Software tells the two blocks apart by ``ID[15:8]`` (Eland-PRF interface, section Registers).
+- For the same configuration, index contents and hits in ordinary operation, each event gives roads
+  for the same pattern IDs in both blocks. A road's flags, slots and count, and the event at which the block stops after
+  ``CTRL.enable`` is cleared, can differ between them.
+- ``make two_banks_handoff`` writes the derivative's views into their own folder, with the files named
+  as in the four-bank block's views. The module is ``eland_prf`` in both, so a chip takes one of the two
+  blocks, not both.
+- The derivative's power at 75 MHz, on the workload run at the typical corner, is recorded beside the
+  four-bank block's.

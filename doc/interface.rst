@@ -5,7 +5,8 @@ Eland-PRF interface
 Eland-PRF has four hit links, one road link, an APB3 slave and the test ports. The core runs on ``clk``
 (13.333 ns, or 11.765 ns in the 85 MHz grade) and the APB slave on ``pclk`` (40 ns), and the two clocks are asynchronous. A transfer on a
 valid/ready link happens at a rising ``clk`` edge at which both valid and ready are high. No port accepts a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. The two-bank derivative is seen at the ports as the ECO
+revision, except as given in section Two-bank derivative.
 
 Ports
 =====
@@ -94,7 +95,8 @@ State word
 ----------
 
 The state word is not seen at the ports. The reference model uses it. Pattern P lives in bank
-``P[BANK_BITS-1:0]`` at {page, ``P[8:BANK_BITS]``}, and the page is tag bit 0.
+``P[BANK_BITS-1:0]`` at {page, ``P[8:BANK_BITS]``}, and the page is tag bit 0. BANK_BITS is 2 in the
+four-bank block and 1 in the two-bank derivative.
 
 =====================  =======  ===========================================
 bits                   field    meaning
@@ -148,8 +150,10 @@ Registers are 32 bits wide in the clk domain. Unused bits read 0, and writes to 
 =============  =============  ===============  ============  ============================================
 address        name           access           reset         fields
 =============  =============  ===============  ============  ============================================
-0x0000         ID             RO               0x454C_0001   constant
-0x0004         CTRL           RW               0             [0] enable, [1] dead_cap (ECO revision)
+0x0000         ID             RO               0x454C_0001,  constant, [15:8] bank count (0 means four)
+                                               0x454C_0201
+0x0004         CTRL           RW               0             [0] enable, [1] dead_cap (ECO revision
+                                                             and two-bank derivative)
 0x0008         STATUS         RO               0x0000_0001   [0] drained, [1] started, [2] stopping,
                                                              [7:4] lane k stopped at bit 4+k,
                                                              [15:8] event on the road link
@@ -163,6 +167,8 @@ address        name           access           reset         fields
 0x8000-0x9FFC  INDEX          RW, drained      SRAM          lane ``paddr[12:11]``, word ``paddr[10:2]``
 =============  =============  ===============  ============  ============================================
 
+- ID reads 0x454C_0001 in the four-bank block, in both revisions, and 0x454C_0201 in the two-bank
+  derivative. Software tells the bank count from ``ID[15:8]``.
 - ``started`` is 1 once the lanes have aligned after a reset or an enable that found them unaligned.
   ``stopping`` is 1 from the clearing of enable while started until the block is drained. ``drained`` is
   defined in the Eland-PRF specification, section Enable and drain.
@@ -302,3 +308,23 @@ Where requests meet
      - The oldest event still finishes. Entries of the next event wait at their queue heads.
    * - LANE_ERRORS clear against a new error
      - The error is counted after the clear, so its field reads 1.
+
+Two-bank derivative
+===================
+
+The two-bank derivative has the ports, word formats, port budgets and register map of the ECO revision.
+It has no 85 MHz grade, so its ``clk`` runs at 13.333 ns. It differs at the ports and registers
+as follows.
+
+- ``ID`` reads its own value (section Registers).
+- ``CTRL.dead_cap`` is present as in the ECO revision, with the same write rule, and resets to 0, which
+  gives the base count.
+- For the same configuration, index contents and hits in ordinary operation, each event gives roads for
+  the same pattern IDs as in the four-bank block.
+- A road's flags, slots and count are those up to the update that fired it (section Roads). The lanes'
+  updates reach a bank in another order than in the four-bank block, so these fields can differ between
+  the two blocks. Each block keeps to the rule of section Roads.
+- The event Z at which the block stops after ``CTRL.enable`` is cleared can differ between the two blocks.
+  Z is the newest event started when enable clears, and the lanes run ahead of one another differently
+  with two banks.
+- Order within an event stays free.

@@ -7,7 +7,9 @@ detector sector. It takes hits from the eight-layer tracker on four links, looks
 stored patterns, records which layers of each pattern have matched in the current event, and sends a road to
 the track fitter on the update at which a pattern first reaches its layer threshold. We build it in sky130
 (sky130_fd_sc_hd and the kit's SRAM macros) at 75 MHz at the ss 1.60 V 100 C corner, as one flat block with
-eight SRAMs and about 25,400 standard cells.
+eight SRAMs and about 25,400 standard cells. A derivative with two state banks, six SRAMs and about 19,900
+cells is built from the same RTL as a second product, for a sector whose hit load two banks can take
+(section Two-bank derivative).
 
 Ports, bit positions, registers and the outcome of requests that meet are given in the Eland-PRF interface
 document. This document gives the design behind them and derives its sizes and budgets.
@@ -27,8 +29,9 @@ buffer and a credit counter for each bank.
 - Each bank holds two event pages. With BANK_COUNT = 4 a page holds 512 / 4 = 128 patterns, so a bank needs
   256 words (sky130_sram_1kbyte_1rw1r_32x256_8). A state word holds 8 matched-layer flags and a 3-bit slot
   for each layer, 8 + 8 x 3 = 32 bits.
-- With BANK_COUNT = 2 a bank holds 256 patterns per page in a 512x32 macro and the update rate halves.
-  The parameter takes only 2 or 4 because the banks are interleaved by the low pattern ID bits.
+- With BANK_COUNT = 2, in the two-bank derivative, a bank holds 256 patterns per page in a 512x32 macro
+  and the update rate halves. The parameter takes only 2 or 4 because the banks are interleaved by the
+  low pattern ID bits.
 - The merge sends the banks' roads onto the 64-bit road link, event by event. APB3 loads the index SRAMs
   (port 0) and the configuration, which lives in the clk domain.
 
@@ -254,8 +257,7 @@ lookup cycle while its FIFO holds a hit and the buffer has room.
   most 0.42 roads per cycle, plus one end-of-event word per event, on a link that takes one per cycle.
 - The saturating run keeps all banks busy. The closing marker costs one slot per event, so it needs events
   of at least 99 updates per bank to show 990 updates per kcycle.
-- With BANK_COUNT = 2 the workload's 2.5 survivors per hit need 1.25 updates per bank and cycle, more than a
-  bank can take, so the hit rate falls to about 800 per kcycle.
+- With BANK_COUNT = 2 the busier bank sets the hit rate (section Two-bank derivative).
 
 The throughput figure is measured on a workload with the same number of hits on each link in each event.
 The unequal-links run reports its rate, which is lower for a reason the design cannot remove. A lane can run
@@ -645,6 +647,206 @@ string of spare buffers, one every 450 um or less, and a bypass that leaves the 
 Antenna violations are cured by bridges. The stage counts cell and clock-net changes against the base
 before it writes its database and stops on any, and on a slew, load, hold or setup miss.
 
+Two-bank derivative
+===================
+
+The two-bank derivative is the same block, module ``eland_prf``, with two state banks instead of four. It
+is a second product for a sector whose hit load two banks can take, with less area and power. Its ports,
+clocks, modes, resets and port budgets are those of the four-bank block, and its register map is that of
+the ECO revision. It is built from the sources with the ECO revision's change applied, so it has
+``CTRL.dead_cap``, which resets to 0 and so gives the base count. ``ID[15:8]`` holds its bank count (Eland-PRF
+interface, section Registers). What this section does not name is as in the four-bank block.
+
+One RTL serves both blocks. The bank count is chosen at compile time by the define ``ELAND_TWO_BANKS``,
+which stands in the derivative's design description and in every read of the RTL, by synthesis,
+simulation and equivalence alike. It sets BANK_COUNT to 2. Without the define the elaborated four-bank
+design is identical to that of release 2.1.
+
+Banks and addressing
+--------------------
+
+Each bank is a 512x32 macro, sky130_sram_2kbyte_1rw1r_32x512_8, which is also the index SRAMs' macro. It
+holds two pages of 256 patterns. Patterns are interleaved by pattern ID bit 0, so even IDs live in bank 0
+and odd IDs in bank 1.
+
+=================================  ===============================  ===============================
+item                               four-bank block                  two-bank derivative
+=================================  ===============================  ===============================
+state SRAM                         256x32, four                     512x32, two
+patterns per bank and page         128                              256
+bank of pattern P                  ``P[1:0]``                       ``P[0]``
+state address                      {page, ``P[8:2]``}, 8 bits       {page, ``P[8:1]``}, 9 bits
+local index in queue entries       7 bits                           8 bits
+candidate queues                   16, one per lane and bank        8, one per lane and bank
+page valid flags per bank          2 x 128, in groups of 16         2 x 256, in groups of 16
+=================================  ===============================  ===============================
+
+A candidate queue entry and a road queue entry carry the local index. Each lane sends into two banks,
+and the candidate queues keep the depth of 8 and the credit rule of section Flow control.
+
+The merge runs its event-ordered round robin over the two banks' road queues exactly as over four. It
+sends the end-of-event road word when the tokens of both banks are at the head, and a road's pattern is
+{local index, bank}.
+
+Rates
+-----
+
+Each bank still takes one update per cycle, so the block's update rate is half that of the four-bank
+block. The lanes still look up one hit per cycle between them, and the hit rate is now bounded by the
+busier bank. With about 2.9 survivors per hit a bank must take about 1.45 updates per hit on average, and
+the busier bank takes more. On the workload run bank 1 is the busier and runs at its full rate (table
+below).
+
+With two banks the bench checks the hit rate of the workload, unequal and review runs against a bound
+that the run's own traffic sets, counted over the run's measured window::
+
+    bound = 1000 x min(H / (4 x h_max), H / max_b (u_b + E))   hits per kcycle
+
+Here H is the hits of all lanes, h_max the hits of the busiest lane, u_b the updates of bank b and E the
+events closed in the window.
+
+- The first term is the busiest lane at four lookup cycles per hit.
+- The second is the busier bank at one update slot per cycle. Each event's closing marker takes one
+  slot in each bank, so it is counted with the updates.
+
+Neither term is enough alone. With 40, 20, 20 and 20 hits per event lane 0 needs 160 lookup cycles per
+event, so no design passes more than 625 hits per kcycle, while the busier bank would allow about 643.
+On equal links the bank term is the lower. A run fails when its measured rate falls below its bound by
+more than the tolerance. Each run prints its measured rate beside its bound.
+
+The tolerance is 3%. The window counts hits as the links take them, and at either end of it a lane's
+link register and FIFO can hold 9 hits not yet looked up (36 lookup cycles) and a bank's queues 32
+entries not yet served. An ideal design can therefore fall 36 cycles short of the bound, which is 2.7% of
+the shortest window judged, the review's rate case of 896 hits in about 1,340 cycles.
+
+The bank term counts a slot for each closing marker, as the review asked. The arbiter issues the closing
+marker in the cycle of a granted update, so a bank loses no slot to it, and the measured rates lie up to
+about 2% above the bank term. The check is looser than the bank could be held to by that much.
+
+=========  ========================================  ============  ======================
+run        figure                                    two banks     bound or limit
+=========  ========================================  ============  ======================
+workload   hits per kcycle                           643           630 (bank 1), at least
+                                                                   630 by the limits
+workload   updates per kcycle, bank 0 and bank 1     890, 1000
+unequal    lane 0 with twice the hits                619           625 (lane 0)
+unequal    the busiest lane rotating                 632           622 (bank 1)
+unequal    one link empty                            655           638 (bank 1)
+review     hits per kcycle, the rate case            649           635 (bank 0)
+saturate   bank updates per kcycle, lowest bank      1000          at least 990
+latency    hit to road, cycles                       11            at most 14
+=========  ========================================  ============  ======================
+
+The figures come from sign-off's bench run on the RTL at two banks (commit edcd8e2). The pipeline is that
+of the four-bank block (section Pipeline and latency). The unequal run's lane 0 case lies 1% below its
+lane term, within the tolerance, because the busiest lane's term leaves the window's edges out.
+
+Update loop
+-----------
+
+The update loop is that of section Bank update loop. The bank reads on port 1, registers the read data and
+writes on port 0 two edges later. Port 0's data pins face the outer channel, so the loop goes round the
+bank macro, which is 683.10 um wide here against 479.78 um in the four-bank block. We budgeted it at
+75 MHz from the four-bank loop and charged the longer wire.
+
+- The route is 0.2 to 0.3 mm longer at the ends of the two ranges, and 0.6 mm longer at most (1.5
+  against 0.9 mm).
+- Repeated met4 costs about 0.95 ns per mm at ss. A buf_4 every 0.7 mm drives about 105 fF and takes
+  0.67 ns rising and 0.51 ns falling by the ss Liberty. The longer route therefore costs 0.2 to 0.6 ns.
+- The loop starts at the read data register, so the macro's later read data (0.04 ns in its typical
+  view) falls on the read window, which the index SRAMs already meet with the same macro.
+
+==================================================  ========================  ========================
+item                                                four-bank block           two-bank derivative
+==================================================  ========================  ========================
+bank macro                                          479.78 x 397.50 um        683.10 x 416.54 um
+route round the macro to port 0                     0.9 to 1.2 mm             1.1 to 1.5 mm
+setup at port 0 in the macro's view                 0.103 ns                  0.103 ns
+budget for the longer route                                                   0.2 to 0.6 ns
+write to port 0, slack at ss, 75 MHz                +7.581 ns                 +7.390 ns
+worst bank path (arbitration to the read address)   +1.661 ns                 +1.509 ns
+==================================================  ========================  ========================
+
+The slacks are measured on the routed layouts with extracted wires at ss, the four-bank block's on
+release 2.1 and the derivative's on its layout of commit 3b75fcf (runs, record Two-bank derivative). The
+longer route took 0.19 ns, inside the budget. The bank's worst path is not the write, which keeps more
+than 7 ns, but the arbitration from a queue's read pointer to the macro's read address on port 1.
+
+At 85 MHz the period is 1.568 ns shorter, which would leave the bank's worst path at -0.059 ns. The
+derivative has no 85 MHz grade in this release, and that figure is a record only.
+
+Outline
+-------
+
+The outline is derived as for the four-bank block (section Sizes), at 46% starting utilization and 3:2,
+from the derivative's first synthesis.
+
+==========================================  ===================================================
+item                                        value
+==========================================  ===================================================
+index and state SRAM                        683.10 x 416.54 um = 284,538 um2, six
+macros                                      1,707,231 um2
+standard cells at synthesis                 19,944 cells (6,259 registers), 225,544 um2
+core at 46%                                 (1,707,231 + 225,544) / 0.46 = 4,201,685 um2
+core at 3:2, in whole sites and rows        2,510.68 x 1,675.52 um = 4,206,695 um2, 45.95%
+die                                         2,530.92 x 1,697.28 um = 4,295,641 um2
+middle channel                              1,675.52 - 2 x 60 - 2 x 416.54 = 722.4 um
+==========================================  ===================================================
+
+The die is 4.296 mm2, about 12% below the four-bank block's 4.883 mm2. The margins are those of the
+four-bank block, 10.12 um on the west and east and 10.88 um on the south and north. The middle channel
+loses a few um more where the macro edges are snapped to the 6.9 um grid, and is 715 um as placed.
+
+The derivative's own constraint for ``dead_cap`` took synthesis to 19,862 cells and 225,241 um2, which
+gives 45.94% on the same outline. The derivative's RTL is frozen (section RTL freeze of the derivative),
+so this outline stands, and its die area of 4,295,641 um2 is the figure for the derivative's limits.
+
+Macro rows and pins
+-------------------
+
+Two macro rows lie along the north and south core edges with 60 um outer channels, 20 um end channels
+and 60 um between the two index macros, as in the four-bank block. Each row holds three macros. North
+macros are mirrored (MX) and south macros are not (R0), so that read data faces the middle channel.
+
+==========  ======  ============  ======  ============  =======  ======  ======
+row         end     index         gap     index         gap      bank    end
+==========  ======  ============  ======  ============  =======  ======  ======
+north       20      lane 0        60      lane 1        361.4    bank 0  20
+south       20      lane 3        60      lane 2        361.4    bank 1  20
+width, um   20      683.10        60      683.10        361.4    683.10  20
+==========  ======  ============  ======  ============  =======  ======  ======
+
+The gap between the east index macro and the bank is 2,510.68 - 2 x 20 - 3 x 683.10 - 60 = 361.4 um,
+against about 190 um in the four-bank block. The middle channel holds the lane front ends at its west,
+the candidate queues in its centre, each bank's update logic at its macro and the merge at the east edge.
+The register block sits at the south of the channel.
+
+Pins stand on the same sides and in the same order as in the four-bank block: the hit links on the west
+edge in lane order over the middle channel's span, the road link on the east edge, and APB, scan,
+``clk``, ``pclk`` and the resets on the south edge, in the gap between lane 2's index macro and bank 1.
+The floorplan, macro, pin, grid and clock scripts serve both blocks by query.
+
+Clocking, test and spares
+-------------------------
+
+- The clock has the designed distribution of release 2.1: from the south pin to 16 taps over the sink
+  clusters, with the leaf trees below them. The insertion and skew targets are those of section Clock tree
+  and port budgets.
+- Full scan uses eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``, with clock gating as in
+  section Test.
+- The spares are a uniform array of modules as in the four-bank block. There is no ECO kit and no spare
+  flop, because the derivative carries the ECO's function.
+- The timing bars are those of the four-bank block at 75 MHz, and the layout is closed against the
+  75 MHz constraints alone.
+- Power at 75 MHz on the workload run at the typical corner is recorded beside the four-bank block's.
+
+RTL freeze of the derivative
+----------------------------
+
+The derivative's RTL is frozen: rtl/ of commit ca12b18 with the ECO revision's patch (eco/rtl.patch) and
+``ELAND_TWO_BANKS`` defined. Routing and sign-off of its first layouts called for no RTL change. Its die
+area is 2,530.92 x 1,697.28 um = 4,295,641 um2, derived above.
+
 Verification
 ============
 
@@ -669,3 +871,9 @@ The ECO revision's bench adds these cases to the runs above:
   write that changes ``dead_cap`` while drained.
 - A pattern that first reaches the threshold by its dead layers under the base count, but not under the
   ECO count, fires once on the update that brings the ECO count to the threshold.
+
+The two-bank derivative's bench runs every run of the ECO revision's bench at two banks. Its rate checks
+take the bank count: the workload, unequal and review runs are held to the bound of section Rates, and
+every other check is as at four banks, where every run, check and figure stays as in release 2.1.
+``make compare_bank_counts`` runs the bench's runs on both blocks and compares the pattern IDs of each
+event, which must be the same.
