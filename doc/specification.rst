@@ -250,13 +250,15 @@ lookup cycle while its FIFO holds a hit and the buffer has room.
 
 - The end-of-event word costs no lookup cycle when it follows a hit. Taking a cycle for it would give
   4H / (4H + 1), 970 hits per kcycle at H = 8 hits per link and event, below the goal of 990.
-- At the bank the marker-only entries take no slot and the closing marker takes one slot per event. At
-  H = 8 with 2.5 survivors per hit spread over four banks, a bank has 32 cycles per event for about 20
-  updates and the closing marker.
+- At the bank the marker-only entries take no slot, and the closing marker is issued in the cycle of a
+  granted update, so it takes a slot of its own only when no update is eligible. At H = 8 with 2.5
+  survivors per hit spread over four banks, a bank has 32 cycles per event for about 20 updates and the
+  closing marker.
 - At threshold 6 with no dead layers a road needs at least six updates, so 2.5 updates per cycle give at
   most 0.42 roads per cycle, plus one end-of-event word per event, on a link that takes one per cycle.
-- The saturating run keeps all banks busy. The closing marker costs one slot per event, so it needs events
-  of at least 99 updates per bank to show 990 updates per kcycle.
+- The saturating run keeps all banks busy. The closing marker shares a cycle with an update there, so
+  the run shows 1000 updates per kcycle. Had it cost a slot of its own, events of at least 99 updates per
+  bank would still show 990.
 - With BANK_COUNT = 2 the busier bank sets the hit rate (section Two-bank derivative).
 
 The throughput figure is measured on a workload with the same number of hits on each link in each event.
