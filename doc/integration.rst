@@ -177,5 +177,7 @@ views                        build/handoff/base/ and eco/          build/two_ban
 - ``make two_banks_handoff`` writes the derivative's views into their own folder, with the files named
   as in the four-bank block's views. The module is ``eland_prf`` in both, so a chip takes one of the two
   blocks, not both.
-- The derivative's power at 75 MHz, on the workload run at the typical corner, is recorded beside the
-  four-bank block's.
+- The derivative's power at 75 MHz, on the workload run at the typical corner, is 76.5 mW by sign-off,
+  against 97.8 mW for the four-bank block, of which its six SRAMs take 61.1 mW with the 6 mW each that
+  the drop budget adds. Like the four-bank figure, it is an estimate, since the SRAMs have typical views
+  only.

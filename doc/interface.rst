@@ -320,7 +320,8 @@ as follows.
 - ``CTRL.dead_cap`` is present as in the ECO revision, with the same write rule, and resets to 0, which
   gives the base count.
 - For the same configuration, index contents and hits in ordinary operation, each event gives roads for
-  the same pattern IDs as in the four-bank block.
+  the same pattern IDs as in the four-bank block. Ordinary operation here means that neither reset
+  asserts and enable stays set while hits flow, and that no word is malformed or lost.
 - A road's flags, slots and count are those up to the update that fired it (section Roads). The lanes'
   updates reach a bank in another order than in the four-bank block, so these fields can differ between
   the two blocks. Each block keeps to the rule of section Roads.

@@ -834,6 +834,10 @@ Clocking, test and spares
 - The clock has the designed distribution of release 2.1: from the south pin to 16 taps over the sink
   clusters, with the leaf trees below them. The insertion and skew targets are those of section Clock tree
   and port budgets.
+- The leaf trees are built in clusters of 80 um rather than 100 um, since the tree builder could not
+  finish the derivative's inverter trees at 100 um. Every driver that the tree builder makes keeps its
+  loads within 0.40 ns at ss on placement estimates, which leaves room for the 0.5 ns limit after
+  routing. The rule resizes 8 drivers of the derivative and none of the four-bank block.
 - Full scan uses eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``, with clock gating as in
   section Test.
 - The spares are a uniform array of modules as in the four-bank block. There is no ECO kit and no spare

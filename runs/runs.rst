@@ -56,6 +56,14 @@ b6007d1  detailed route    +0.166   0.000    +0.132   0         0      476,198  
 6c66c58  release, base 85  +0.234   0.000    +0.130   0         0      477,708      signoff_release.rst
 6c66c58  release, ECO 75   +1.802   0.000    +0.130   0         0      477,708      signoff_release.rst
 6c66c58  release, ECO 85   +0.234   0.000    +0.130   0         0      477,708      signoff_release.rst
+67cda1d  global placement  +0.031   0.000    --       --        --     368,741      two_banks.rst
+67cda1d  clock tree        +1.658   0.000    +0.150   --        --     --           two_banks.rst
+67cda1d  global route      +1.517   0.000    +0.150   0         --     --           two_banks.rst
+67cda1d  detailed route    +1.439   0.000    +0.123   0         0      348,613      two_banks.rst
+3b75fcf  clock tree        +0.785   0.000    +0.150   --        --     --           two_banks.rst
+3b75fcf  global route      +0.711   0.000    +0.150   0         --     --           two_banks.rst
+3b75fcf  detailed route    +0.793   0.000    +0.128   0         0      348,541      two_banks.rst
+3b75fcf  sign-off          +1.649   0.000    +0.117   0         0      348,541      two_banks.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO
@@ -74,3 +82,7 @@ The cell counts of the first synthesis at both bank counts are in bank_count.rst
 The rows of b6007d1 are run A of power_recovery.rst, the gated page valid flags with the 2.0 tree, and
 those of 6c66c58 the designed tree (B11) and the release 2.1 runs. A second clean rebuild of the same layout
 inputs (commit 9bc2bd6), judged with the release bars, gave the same sign-off figures.
+The rows of 67cda1d and 3b75fcf are the two-bank derivative, timed against the 75 MHz constraints
+(13.333 ns), with its own outline (two_banks.rst). Its placement row is with ideal clocks and holds taps
+and spares in its area. The four-bank block rebuilt with the scripts of those commits gave the netlists,
+DEF and GDS layers of release 2.1 (four_bank_unchanged.rst).
