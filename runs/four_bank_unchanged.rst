@@ -65,6 +65,21 @@ constraints (the working tree of commit 67cda1d), and compared with the build of
 The comparison fails against the ECO revision's build on the clock nets, the nets' wires and the metal
 layers alone, and passes its macro places (``make compare_release_selftest``).
 
-Not run here: the ECO revision's layout was not rebuilt for the comparison. It is made by a script on the
-base's routed database, which is identical, from the ECO's synthesized netlist, which is identical, and
-its scripts did not change. The next ``make signoff`` rebuilds and signs off all four configurations.
+The ECO revision's layout was not part of this comparison. It is made by a script on the base's routed
+database, which is identical, from the ECO's synthesized netlist, which is identical.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 96e1804 rebuilt both revisions and
+the derivative from the RTL and passed all 33 steps in 79 minutes. The four configurations of 2.1 gave
+``SIGNOFF PASS`` and every own check of both revisions passed. The figures it wrote into the checkout's
+``runs/signoff.csv`` equal those recorded for release 2.1, digit for digit, so the sign-off figures of
+the four-bank block did not move (signoff_excerpts/make_signoff_3_0.txt)::
+
+    eland_prf: SIGNOFF PASS eland_prf: 29 passed
+    eland_prf_85: SIGNOFF PASS eland_prf_85: 29 passed
+    eland_prf_eco: SIGNOFF PASS eland_prf_eco: 30 passed
+    eland_prf_85_eco: SIGNOFF PASS eland_prf_85_eco: 30 passed
+    eland_prf_two_banks: SIGNOFF PASS eland_prf_two_banks: 29 passed
+    33 passed, 0 failed

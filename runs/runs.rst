@@ -64,6 +64,9 @@ b6007d1  detailed route    +0.166   0.000    +0.132   0         0      476,198  
 3b75fcf  global route      +0.711   0.000    +0.150   0         --     --           two_banks.rst
 3b75fcf  detailed route    +0.793   0.000    +0.128   0         0      348,541      two_banks.rst
 3b75fcf  sign-off          +1.649   0.000    +0.117   0         0      348,541      two_banks.rst
+96e1804  release, base 75  +1.802   0.000    +0.130   0         0      477,708      four_bank_unchanged.rst
+96e1804  release, base 85  +0.234   0.000    +0.130   0         0      477,708      four_bank_unchanged.rst
+96e1804  two banks 75      +1.649   0.000    +0.117   0         0      348,541      four_bank_unchanged.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO
@@ -85,4 +88,5 @@ inputs (commit 9bc2bd6), judged with the release bars, gave the same sign-off fi
 The rows of 67cda1d and 3b75fcf are the two-bank derivative, timed against the 75 MHz constraints
 (13.333 ns), with its own outline (two_banks.rst). Its placement row is with ideal clocks and holds taps
 and spares in its area. The four-bank block rebuilt with the scripts of those commits gave the netlists,
-DEF and GDS layers of release 2.1 (four_bank_unchanged.rst).
+DEF and GDS layers of release 2.1 (four_bank_unchanged.rst). The rows of 96e1804 are the clean-checkout
+``make signoff`` of the five configurations, whose ECO rows equal those of 6c66c58.
