@@ -425,7 +425,8 @@ CONFIGURATIONS := eland_prf eland_prf_85 eland_prf_eco eland_prf_85_eco eland_pr
 CI_CHECKS := check_floorplan check_floorplan_selftest check_place_selftest check_equivalence \
 	check_scan_shift check_scan_shift_selftest check_four_state check_four_state_selftest \
 	eco_source eco_compare eco_compare_selftest frozen_compare frozen_compare_selftest check_config_paths \
-	check_release_rtl check_release_rtl_selftest compare_bank_counts compare_bank_counts_selftest
+	check_release_rtl check_release_rtl_selftest compare_bank_counts compare_bank_counts_selftest \
+	check_rate_bound_selftest
 CI_TWO_BANKS_CHECKS := two_banks_check_floorplan two_banks_check_equivalence two_banks_check_scan_shift \
 	two_banks_check_four_state two_banks_check_config_paths
 
@@ -778,3 +779,4 @@ include eco/layout.mk
 include eco/compare.mk
 include tb/frozen_compare.mk
 include tb/bank_compare.mk
+include tb/rate_bound.mk

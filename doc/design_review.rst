@@ -88,7 +88,7 @@ Its rows carry their own numbers D1 to D5.
    :widths: 4, 40, 7, 29, 20
 
    "D1", "The bench's hit-rate checks are written for four banks. A bench run with two banks fails the workload, unequal-link and review rate checks (643, 632 and 627 hits per kcycle against 990) on a correct design, and a locked bench could not learn the bank count, so the derivative could never pass.", "high", "The bench is not locked during this release. Its rate checks, and any check of ``ID``, take the bank count. At four banks every run, check and figure stays as released in 2.1, and the bench is locked again once the derivative's checks have landed.", "sign-off bench of the four configurations of 2.1 with the figures of 2.1, sign-off bench of eland_prf_two_banks, and the bench's four-bank logs compared with those of the 2.1 bench"
-   "D2", "A bound taken from the banks alone is too high on unequal links. With 40, 20, 20 and 20 hits per event, lane 0 needs 160 lookup cycles per event at four cycles a hit, so no design passes more than 625 hits per kcycle, while the busier bank allows about 643. The check fails a correct design by about 3%.", "medium", "The bound is the smaller of the busiest lane at four lookup cycles per hit and the busier bank at one update slot per cycle with each event's closing marker counted, over the run's measured window, with a tolerance (specification, section Rates).", "workload, unequal and review at two banks, each printing its measured rate beside its bound"
+   "D2", "A bound taken from the banks alone is too high on unequal links. With 40, 20, 20 and 20 hits per event, lane 0 needs 160 lookup cycles per event at four cycles a hit, so no design passes more than 625 hits per kcycle, while the busier bank allows about 643. The check fails a correct design by about 3%.", "medium", "The bound is the smaller of the busiest lane at four lookup cycles per hit and the busier bank at one update slot per cycle, over the run's measured window, with a tolerance (specification, section Rates). The closing marker counts no slot, as the arbiter issues it with a granted update, and a rate case of short events catches a marker that takes a slot of its own.", "workload, unequal and review at two banks, each printing its measured rate beside its bound, and make check_rate_bound_selftest"
    "D3", "The plan claimed the same roads as the four-bank block. A pattern updated from all four lanes at threshold 6 fires with the flags and slots of whichever updates reach its bank first, and two banks serve the lanes in another order than four do, so flags, slots and count can differ. The blocks can also stop one event apart after ``CTRL.enable`` is cleared.", "medium", "The claim is narrowed to the same pattern IDs per event in ordinary operation, with a road's fields those up to the update that fired it and the stop event free. The interface and the integration notes say so.", "the bench's model comparison at two banks, and make compare_bank_counts (the pattern IDs per event of both blocks over the bench's runs)"
    "D4", "The four-bank scripts must change for the derivative. The macro script put banks 1 and 0 in the north row, and four 683.1 um macros with their channels need 2,892 um of row against a core of about 2,520 um. The define and ``ID`` need an RTL change too, and no planned check showed that the four-bank layout was still the released one.", "medium", "The edited RTL without the define is proved equivalent to the RTL of 2.1, and the four-bank build with the generalized scripts is compared with a build of the release commit before the derivative's first layout lands.", "equivalence of the edited RTL with that of 2.1, whose elaborated references are identical (make check_release_rtl), and make compare_release (netlist, DEF and GDS by layer of the four-bank build against a build of the release commit)"
    "D5", "The middle channel is about 727 um, not 840, at 1,680 um of core less two rows of 416.54 um and two 60 um outer channels. Without the outer channels, port 0's write pins and the outer read-address pins have no routing room and the update loop cannot reach its write pins.", "low", "The figure is corrected and the outer channels are kept as in the four-bank block. At the derived core height of 1,675.52 um the channel is about 722 um before the macro edges are snapped to the grid. The loop's route round a 683 um macro, about 1.1 to 1.5 mm, is budgeted at 75 MHz (specification, section Update loop).", "the derivative's floorplan check (channels, keep-outs, pin sides) and its sign-off slack on the update loop at ss"

@@ -702,17 +702,17 @@ below).
 With two banks the bench checks the hit rate of the workload, unequal and review runs against a bound
 that the run's own traffic sets, counted over the run's measured window::
 
-    bound = 1000 x min(H / (4 x h_max), H / max_b (u_b + E))   hits per kcycle
+    bound = 1000 x min(H / (4 x h_max), H / max_b u_b)   hits per kcycle
 
-Here H is the hits of all lanes, h_max the hits of the busiest lane, u_b the updates of bank b and E the
-events closed in the window.
+Here H is the hits of all lanes, h_max the hits of the busiest lane and u_b the updates of bank b.
 
 - The first term is the busiest lane at four lookup cycles per hit.
-- The second is the busier bank at one update slot per cycle. Each event's closing marker takes one
-  slot in each bank, so it is counted with the updates.
+- The second is the busier bank at one update slot per cycle. The closing marker counts no slot, because
+  the arbiter issues it in the cycle of a granted update and gives it a slot of its own only when no
+  update is eligible (section Throughput), when the bank has nothing else to do.
 
 Neither term is enough alone. With 40, 20, 20 and 20 hits per event lane 0 needs 160 lookup cycles per
-event, so no design passes more than 625 hits per kcycle, while the busier bank would allow about 643.
+event, so no design passes more than 625 hits per kcycle, while the busier bank would allow more.
 On equal links the bank term is the lower. A run fails when its measured rate falls below its bound by
 more than the tolerance. Each run prints its measured rate beside its bound.
 
@@ -721,27 +721,44 @@ link register and FIFO can hold 9 hits not yet looked up (36 lookup cycles) and 
 entries not yet served. An ideal design can therefore fall 36 cycles short of the bound, which is 2.7% of
 the shortest window judged, the review's rate case of 896 hits in about 1,340 cycles.
 
-The bank term counts a slot for each closing marker, as the review asked. The arbiter issues the closing
-marker in the cycle of a granted update, so a bank loses no slot to it, and the measured rates lie up to
-about 2% above the bank term. The check is looser than the bank could be held to by that much.
+A closing marker that took a slot of its own would cost a bank one slot per event, about 2% of the
+busier bank's slots at 8 hits per link and event, which the tolerance would hide. The review run
+therefore ends at two banks with a rate case of short events, 2 hits per link and event over 120 events
+(about 1,550 cycles), where the busier bank has about a dozen updates per event and such a marker costs
+well over the tolerance. ``make check_rate_bound_selftest`` patches the arbiter so that it grants no
+update in the cycle of a closing marker, and the check must then fail the review run while the intact
+derivative passes it.
 
 =========  ========================================  ============  ======================
 run        figure                                    two banks     bound or limit
 =========  ========================================  ============  ======================
-workload   hits per kcycle                           643           630 (bank 1), at least
+workload   hits per kcycle                           643           643 (bank 1), at least
                                                                    630 by the limits
 workload   updates per kcycle, bank 0 and bank 1     890, 1000
 unequal    lane 0 with twice the hits                619           625 (lane 0)
-unequal    the busiest lane rotating                 632           622 (bank 1)
-unequal    one link empty                            655           638 (bank 1)
-review     hits per kcycle, the rate case            649           635 (bank 0)
+unequal    the busiest lane rotating                 632           634 (bank 1)
+unequal    one link empty                            655           656 (bank 1)
+review     hits per kcycle, the rate case            649           648 (bank 0)
+review     short events, 2 hits per link             612           622 (bank 1)
 saturate   bank updates per kcycle, lowest bank      1000          at least 990
 latency    hit to road, cycles                       11            at most 14
 =========  ========================================  ============  ======================
 
-The figures come from sign-off's bench run on the RTL at two banks (commit edcd8e2). The pipeline is that
-of the four-bank block (section Pipeline and latency). The unequal run's lane 0 case lies 1% below its
-lane term, within the tolerance, because the busiest lane's term leaves the window's edges out.
+The figures come from sign-off's bench run on the RTL at two banks. The pipeline is that of the four-bank
+block (section Pipeline and latency). The unequal run's lane 0 case lies 1% below its lane term, within
+the tolerance, because the busiest lane's term leaves the window's edges out.
+
+The bound is that of a bank that never idles, and the derivative's banks do idle. A lane may run one
+event ahead of the oldest open event, and a page waits while its closing marker passes the pipeline, so
+a bank can stand with only entries of E + 2 at its heads, or with a lane held by a full queue of the
+other bank. On the default draws of the bench every run lies within 1.7% of its bound. Over 30 further
+seeds of the workload, unequal and review runs, 3 of 180 judged rates fell 3.1% to 4.5% below their
+bound (short events at seed 17, the review's rate case at seed 2, one link empty at seed 24). Read from
+the arbiters' grant counts, the busier bank of the review case at seed 2 was idle in 75 of 1,432 cycles
+(45 with only entries of E + 2 at its heads, 14 while a page cleared, 13 with no entry, 3 issuing the
+closing marker alone), and the busier bank changed from event to event. The banks keep the four-bank
+block's queue depth and run-ahead, and the derivative's RTL is frozen, so the bench keeps the default
+draws and these seeds stay listed as a known shortfall of the design against the ideal bound.
 
 Update loop
 -----------

@@ -90,7 +90,7 @@ diff -ruN a/tb/eland_bench_pkg.sv b/tb/eland_bench_pkg.sv
      function bit [15:0] index_address(int lane, int word);
        return ADDRESS_INDEX + 16'(lane << 11) + 16'(word << 2);
      endfunction
-@@ -1047,7 +1055,7 @@
+@@ -1046,7 +1054,7 @@
              bus.model.set_config(data[3:0], config_dead_mask);
            end
            apb_check(ADDRESS_DEAD_MASK, {24'h0, config_dead_mask});
@@ -99,7 +99,7 @@ diff -ruN a/tb/eland_bench_pkg.sv b/tb/eland_bench_pkg.sv
          end else begin
            if (done && !write && !error && data !== {28'h0, previous})
              bus.fail($sformatf("offset %0.1f: read cut by the core reset gave %08h without pslverr",
-@@ -1319,16 +1327,9 @@
+@@ -1318,16 +1326,9 @@
        apb_write(probe_address, probe_word);
      endtask
  
@@ -119,7 +119,7 @@ diff -ruN a/tb/eland_bench_pkg.sv b/tb/eland_bench_pkg.sv
        do begin
          int offered = 0;
          bus.link_hold = 4'b1111;
-@@ -1344,6 +1345,17 @@
+@@ -1343,6 +1344,17 @@
          end
          tries++;
        end while (bus.link_hold == 4'b0000 && tries < 50);
@@ -137,7 +137,7 @@ diff -ruN a/tb/eland_bench_pkg.sv b/tb/eland_bench_pkg.sv
        low_bound = newest_accepted_tag(bus.model.output_tag());
        set_enable(1'b0);
        high_bound = newest_accepted_tag(low_bound);
-@@ -1395,7 +1407,7 @@
+@@ -1394,7 +1406,7 @@
        apb_write(probe_address, probe_word);
        apb_check(probe_address, probe_word);
        set_threshold(threshold, dead_mask);
@@ -146,7 +146,7 @@ diff -ruN a/tb/eland_bench_pkg.sv b/tb/eland_bench_pkg.sv
      endtask
  
      // Offers the queued words and waits until every link has taken them.
-@@ -1693,8 +1705,10 @@
+@@ -1692,8 +1704,10 @@
        apb_check(ADDRESS_THRESHOLD, 32'h9);
        apb_write(ADDRESS_DEAD_MASK, 32'hFFFF_FF5A);
        apb_check(ADDRESS_DEAD_MASK, 32'h5A);
@@ -158,7 +158,7 @@ diff -ruN a/tb/eland_bench_pkg.sv b/tb/eland_bench_pkg.sv
        apb_check(ADDRESS_HIT_COUNT, 32'h0);
        // Index words of every lane, addressed by paddr[12:11] and [10:2].
        for (int lane = 0; lane < 4; lane++)
-@@ -1834,7 +1848,7 @@
+@@ -1833,7 +1847,7 @@
        apb_write(ADDRESS_ID, 32'h1, 1'b1);
        apb_check(ADDRESS_THRESHOLD, 32'h6);
        apb_check(ADDRESS_DEAD_MASK, 32'h0);
@@ -167,8 +167,8 @@ diff -ruN a/tb/eland_bench_pkg.sv b/tb/eland_bench_pkg.sv
        wait_idle();
        check_counters();
        bus.end_case();
-@@ -2070,6 +2084,276 @@
-       bus.end_case();
+@@ -2095,6 +2109,276 @@
+         short_events_rate();
      endtask
  
 +    // ECO REVISION
@@ -444,7 +444,7 @@ diff -ruN a/tb/eland_bench_pkg.sv b/tb/eland_bench_pkg.sv
      // MAIN
      task run();
        int seed;
-@@ -2092,6 +2376,7 @@
+@@ -2117,6 +2401,7 @@
          "control": begin bus.cycle_limit = 80000; test_control(); end
          "errors": begin bus.cycle_limit = 60000; test_errors(); end
          "review": begin bus.cycle_limit = 120000; test_review(); end
