@@ -226,14 +226,15 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 layout: gds check_clock
 
 # CLOCK CHECK
-# Insertion delay, skew and slew of the routed tree, on extracted wires.
+# Insertion delay, skew and slew of the routed tree, on extracted wires, with the slew at every load
+# of a clock net held 0.05 ns below sign-off's limit.
 check_clock: $(FINAL_GDS)
 	mkdir -p $(CHECKS)
 	@$(call clock_report,6_final,6_final.sdc,extracted,$(CHECKS)/clock.log); \
 	[ $$status -eq 0 ] && grep -q "^[0-9]* passed, 0 failed$$" $(CHECKS)/clock.log
 
 # The check must fail on a copy of the tree with one flop's clock pin moved ahead of the trunk, at
-# every corner, and on the tree as built against a tightened insertion limit.
+# every corner, and on the tree as built against a tightened insertion limit and clock net slew.
 check_clock_selftest: $(RESULTS)/4_cts.odb
 	rm -rf $(CHECKS)/damaged_clock && mkdir -p $(CHECKS)/damaged_clock
 	DB_IN=$< DB_OUT=$(CHECKS)/damaged_clock/cts.odb $(call layout_script,flow/damage_clock.tcl) \
@@ -247,11 +248,14 @@ check_clock_selftest: $(RESULTS)/4_cts.odb
 		else echo "not reported: $$expected"; missed=$$((missed + 1)); fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "the check passed the damaged tree"; missed=$$((missed + 1)); fi; \
-	INSERTION_LIMIT=1.0 DB_IN=$< SDC=$(RESULTS)/4_cts.sdc VIEWS=$(VIEWS) \
+	INSERTION_LIMIT=1.0 CLOCK_NET_SLEW_LIMIT=0.2 DB_IN=$< SDC=$(RESULTS)/4_cts.sdc VIEWS=$(VIEWS) \
 		$(call layout_script,flow/check_clock.tcl) > $(CHECKS)/damaged_clock/tightened.log 2>&1; status=$$?; \
 	grep "^FAIL " $(CHECKS)/damaged_clock/tightened.log; \
-	if grep -q "^FAIL insertion delay ss:" $(CHECKS)/damaged_clock/tightened.log && [ $$status -ne 0 ]; then \
-		found=$$((found + 1)); else echo "not reported: insertion delay ss at 1.0 ns"; missed=$$((missed + 1)); fi; \
+	for expected in "insertion delay ss" "clock net slew ss"; do \
+		if grep -q "^FAIL $$expected:" $(CHECKS)/damaged_clock/tightened.log; then found=$$((found + 1)); \
+		else echo "not reported: $$expected against tightened limits"; missed=$$((missed + 1)); fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "the check passed the tree against tightened limits"; missed=$$((missed + 1)); fi; \
 	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
 
 # RELEASE COMPARISON

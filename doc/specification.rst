@@ -852,9 +852,19 @@ Clocking, test and spares
   clusters, with the leaf trees below them. The insertion and skew targets are those of section Clock tree
   and port budgets.
 - The leaf trees are built in clusters of 80 um rather than 100 um, since the tree builder could not
-  finish the derivative's inverter trees at 100 um. Every driver that the tree builder makes keeps its
-  loads within 0.40 ns at ss on placement estimates, which leaves room for the 0.5 ns limit after
-  routing. The rule resizes 8 drivers of the derivative and none of the four-bank block.
+  finish the derivative's inverter trees at 100 um.
+- Every buffer or inverter that drives a clock net, the designed taps and nodes as well as the tree
+  builder's cells, keeps its loads within 0.40 ns at ss on placement estimates. The designed cells are
+  sized before the taps are balanced, the others after the leaves are. Routing adds up to about 0.07 ns
+  on these nets, and the clock check holds every load of a clock net to 0.45 ns at ss after routing,
+  a margin of 0.05 ns below the 0.5 ns limit. In the derivative the rule takes three taps from clkinv_8
+  to clkinv_16 and eight of the tree builder's drivers one size up. It changes no cell of the four-bank
+  block.
+- ``pclk`` has no taps, and the tree builder balances the branch behind the register block's clock gate
+  against the free leaves only coarsely. A ``pclk`` leaf driver whose latest sink comes more than
+  0.2 ns before the latest ``pclk`` sink gets a delay cell, which brings the derivative's ``pclk`` port
+  registers within 0.05 ns of their mean arrival (0.31 ns without it). The four-bank block's ``pclk``
+  leaves lie within 0.1 ns and get none.
 - Full scan uses eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``, with clock gating as in
   section Test.
 - The spares are a uniform array of modules as in the four-bank block. There is no ECO kit and no spare

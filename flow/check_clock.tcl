@@ -121,4 +121,43 @@ dict for {name -} $arrivals {
 result [expr {$worst > 0 && $worst <= $slew_limit}] "clock slew tt" \
   [format "%.3f ns at %s, limit %.3f ns" $worst $worst_pin $slew_limit]
 
+# SLEW ON EVERY CLOCK NET AT SS
+# Every net from a clock port to the sinks of either clock, found by walking up from each sink
+# through the drivers' clock inputs. The margin below sign-off's 0.5 ns limit covers the step from
+# placement estimates to routed wires.
+set inner_limit [expr {[info exists ::env(CLOCK_NET_SLEW_LIMIT)] ? $::env(CLOCK_NET_SLEW_LIMIT) : 0.45}]   ;# ns, at ss
+set clock_nets {}
+foreach pin $sinks {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  for {set level 0} {$level < 40 && $iterm ne "NULL"} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} break
+    dict set clock_nets [$net getName] $net
+    set driver ""
+    foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
+    if {$driver eq ""} break
+    set iterm NULL
+    foreach input {CLK A A_N A0 A1} {
+      if {[$driver findITerm $input] ne "NULL"} { set iterm [$driver findITerm $input]; break }
+    }
+  }
+}
+set worst 0.0
+set worst_pin none
+set loads 0
+dict for {name net} $clock_nets {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    incr loads
+    set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+    with_output_to_variable text { report_slews -scenes ss -digits 4 [get_pins $load_name] }
+    foreach value [regexp -all -inline {[0-9.]+:[0-9.]+} $text] {
+      set slew [lindex [split $value :] 1]
+      if {$slew > $worst} { set worst $slew; set worst_pin $load_name }
+    }
+  }
+}
+result [expr {$loads > 0 && $worst > 0 && $worst <= $inner_limit}] "clock net slew ss" \
+  [format "%.3f ns at %s, %d loads on %d nets, limit %.3f ns" $worst $worst_pin $loads [dict size $clock_nets] $inner_limit]
+
 finish

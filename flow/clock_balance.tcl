@@ -4,6 +4,8 @@
 # before the latest sink of all gets delay cells in front of it, each the choice of the list that
 # brings it nearest to that time without passing it by more than the overshoot. A tap that no cell
 # of the list serves so stays as it is, within the smallest cell's delay of the latest.
+# The flow sources this file inside a procedure, so the settings that the procedures below read are global.
+global tap_delays leaf_kinds driver_slew
 set tap_tolerance 0.12   ;# ns
 set tap_delays {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
@@ -63,6 +65,98 @@ proc tap_latest {pins} {
   }
   return $latest
 }
+
+# DRIVER SLEW
+# Routing took the slew at the tree's inner loads up to 0.055 ns above the placement estimate, against
+# the design's limit of 0.5 ns at the slow corner. Every buffer or inverter that drives a clock net (the
+# designed taps and nodes and the tree builder's cells) is taken to the next size of its kind while its
+# loads see more than 0.40 ns here. The designed cells are sized before the taps are balanced, and the
+# rest once the leaves are. In the two-bank derivative one gated subtree's inv_1 root left 0.535 ns at
+# its two leaf drivers after routing, and a tap driving 24 clock gates and 9 delay cells over 270 um
+# left 0.489 ns.
+set driver_slew 0.40   ;# ns at the slow corner, on placement estimates
+set leaf_kinds {sky130_fd_sc_hd__clkinv sky130_fd_sc_hd__clkbuf sky130_fd_sc_hd__inv sky130_fd_sc_hd__buf}
+
+proc leaf_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    with_output_to_variable text { report_slews -scenes slow -digits 4 $pin }
+    foreach value [regexp -all -inline {[0-9.]+:[0-9.]+} $text] {
+      set worst [expr {max($worst, [lindex [split $value :] 1])}]
+    }
+  }
+  return $worst
+}
+
+# Every cell that drives a clock net, found by walking up from the sinks.
+proc clock_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set iterm NULL
+    if {[$master isBlock]} {
+      foreach candidate [$inst getITerms] { if {[regexp {^clk\d$} [[$candidate getMTerm] getName]]} { set iterm $candidate } }
+    } elseif {[$master isSequential] && [$master findMTerm GCLK] eq "NULL" && [$master findMTerm CLK] ne "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    for {set level 0} {$level < 40 && $iterm ne "NULL"} {incr level} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} break
+      set driver ""
+      foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
+      if {$driver eq "" || [dict exists $drivers [$driver getName]]} break
+      dict set drivers [$driver getName] $driver
+      set iterm NULL
+      foreach input {CLK A} { if {[$driver findITerm $input] ne "NULL"} { set iterm [$driver findITerm $input]; break } }
+    }
+  }
+  return $drivers
+}
+
+proc size_clock_drivers {drivers} {
+  set sized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    set kind ""
+    foreach candidate $::leaf_kinds {
+      if {[regexp "^${candidate}_(\\d+)$" $master -> drive]} { set kind $candidate }
+    }
+    if {$kind eq ""} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] }
+      }
+    }
+    if {![llength $loads]} continue
+    set before [leaf_slew $loads]
+    set now $before
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach larger {2 4 6 8 12 16} {
+      if {$now <= $::driver_slew} break
+      if {$larger <= $drive || [[ord::get_db] findMaster ${kind}_$larger] eq "NULL"} continue
+      replace_cell [get_cells $name] [get_lib_cells */${kind}_$larger]
+      set now [leaf_slew $loads]
+    }
+    $inst setDoNotTouch $held
+    if {$now != $before} {
+      puts [format "driver slew: %-40s %s to %s, slew at its loads from %.3f to %.3f ns" $name $master \
+        [[$inst getMaster] getName] $before $now]
+      incr sized
+    }
+  }
+  return $sized
+}
+
+set designed {}
+dict for {name inst} [clock_drivers] {
+  if {[regexp {^clock_(tap|node|root)} $name]} { dict set designed $name $inst }
+}
+set driver_sized [size_clock_drivers $designed]
+puts "driver slew: [dict size $designed] designed clock drivers, $driver_sized taken larger"
+estimate_parasitics -placement
 
 set latest {}
 dict for {tap pins} $tap_sinks { dict set latest $tap [tap_latest $pins] }
@@ -164,17 +258,26 @@ puts "tap balance: $added delay cells added"
 # before the mean arrival at ss, against 0.3 ns allowed.
 set leaf_window 0.4   ;# ns
 set leaf_slew 0.17    ;# ns at the slow corner, which gave up to 0.13 ns at tt
-set leaf_kinds {sky130_fd_sc_hd__clkinv sky130_fd_sc_hd__clkbuf sky130_fd_sc_hd__inv sky130_fd_sc_hd__buf}
 
-proc leaf_slew {pins} {
-  set worst 0.0
-  foreach pin $pins {
-    with_output_to_variable text { report_slews -scenes slow -digits 4 $pin }
-    foreach value [regexp -all -inline {[0-9.]+:[0-9.]+} $text] {
-      set worst [expr {max($worst, [lindex [split $value :] 1])}]
+# A delay cell in front of a driver, the one of the list that brings the latest of its pins nearest to
+# the aim by the given arrival procedure.
+proc delay_nearest {inst pins aim latest} {
+  set cell [clock_delay_before $inst [lindex $::tap_delays 0] 0]
+  set best ""
+  foreach master $::tap_delays {
+    replace_cell [get_cells $cell] [get_lib_cells */$master]
+    estimate_parasitics -placement
+    set trial [$latest $pins]
+    if {$best eq "" || abs($aim - $trial) < abs($aim - $best_time)} {
+      set best $master
+      set best_time $trial
     }
   }
-  return $worst
+  replace_cell [get_cells $cell] [get_lib_cells */$best]
+  set_dont_touch [get_cells $cell]
+  set_dont_touch [get_nets ${cell}_net]
+  estimate_parasitics -placement
+  return $best_time
 }
 
 set leaf_sinks {}
@@ -221,65 +324,58 @@ dict for {leaf pins} $leaf_sinks {
   }
 
   if {$target - $now > $leaf_window} {
-    set cell [clock_delay_before $inst [lindex $tap_delays 0] 0]
-    set best ""
-    foreach master $tap_delays {
-      replace_cell [get_cells $cell] [get_lib_cells */$master]
-      estimate_parasitics -placement
-      set trial [tap_latest $pins]
-      if {$best eq "" || abs($aim - $trial) < abs($aim - $best_time)} {
-        set best $master
-        set best_time $trial
-      }
-    }
-    replace_cell [get_cells $cell] [get_lib_cells */$best]
-    set_dont_touch [get_cells $cell]
-    set_dont_touch [get_nets ${cell}_net]
-    estimate_parasitics -placement
-    set now $best_time
+    set now [delay_nearest $inst $pins $aim tap_latest]
     incr leaf_added
   }
   puts [format "leaf balance: %-40s latest sink from %.3f to %.3f ns" $leaf $before $now]
 }
 puts "leaf balance: $leaf_sized drivers taken smaller, $leaf_added delay cells added"
 
-# DRIVER SLEW
-# Routing took the slew at the tree's inner loads up to 0.055 ns above the placement estimate, against
-# the design's limit of 0.5 ns at the slow corner. A driver that the tree builder made, whose loads see
-# more than 0.40 ns here, is taken to the next size of its kind until they see less. In the two-bank
-# derivative one gated subtree's inv_1 root left 0.535 ns at its two leaf drivers after routing.
-set driver_slew 0.40   ;# ns at the slow corner, on placement estimates
-set driver_sized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clkbuf_* $name] || [$inst isDoNotTouch]} continue
-  set master [[$inst getMaster] getName]
-  set kind ""
-  foreach candidate $leaf_kinds {
-    if {[regexp "^${candidate}_(\\d+)$" $master -> drive]} { set kind $candidate }
-  }
-  if {$kind eq ""} continue
-  set loads {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} { lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] }
-    }
-  }
-  if {![llength $loads]} continue
-  set before [leaf_slew $loads]
-  set now $before
-  foreach larger {2 4 6 8 12 16} {
-    if {$now <= $driver_slew} break
-    if {$larger <= $drive || [[ord::get_db] findMaster ${kind}_$larger] eq "NULL"} continue
-    replace_cell [get_cells $name] [get_lib_cells */${kind}_$larger]
-    set now [leaf_slew $loads]
-  }
-  if {$now != $before} {
-    puts [format "driver slew: %-40s %s to %s, slew at its loads from %.3f to %.3f ns" $name $master \
-      [[$inst getMaster] getName] $before $now]
-    incr driver_sized
-  }
+# PCLK LEAF BALANCE
+# The APB clock has no taps, and the tree builder balances the branch behind the register block's clock
+# gate against the free leaves only coarsely: in the two-bank derivative the free leaves came 0.38 ns
+# before the gated ones. A leaf driver of pclk whose latest sink comes more than the window before the
+# latest pclk sink gets the delay cell that brings it nearest to the middle of the window.
+set pclk_window 0.2   ;# ns
+proc pclk_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+  if {[regexp {\(pclk \^\) r [0-9.-]+:([0-9.-]+)} $text -> late]} { return $late }
+  return ""
 }
-puts "driver slew: $driver_sized drivers taken larger"
+
+proc pclk_latest {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set arrival [pclk_arrival $pin]
+    if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
+set pclk_leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL" || [$master findMTerm CLK] eq "NULL"} continue
+  set pin [get_pins "[$inst getName]/CLK"]
+  if {[pclk_arrival $pin] eq ""} continue
+  set driver ""
+  foreach candidate [[[$inst findITerm CLK] getNet] getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
+  if {$driver ne "" && [$driver findITerm A] ne "NULL"} { dict lappend pclk_leaves [$driver getName] $pin }
+}
+set pclk_target [pclk_latest [concat {*}[dict values $pclk_leaves]]]
+set pclk_added 0
+dict for {leaf pins} $pclk_leaves {
+  set before [pclk_latest $pins]
+  if {$pclk_target - $before <= $pclk_window} continue
+  set aim [expr {$pclk_target - $pclk_window / 2}]
+  set now [delay_nearest [$block findInst $leaf] $pins $aim pclk_latest]
+  incr pclk_added
+  puts [format "pclk balance: %-40s latest sink from %.3f to %.3f ns, latest of pclk %.3f ns" $leaf $before $now $pclk_target]
+}
+puts "pclk balance: [dict size $pclk_leaves] leaf drivers, $pclk_added delay cells added"
+
+# DRIVER SLEW OF THE LEAF TREES
+set drivers [clock_drivers]
+set driver_sized [size_clock_drivers $drivers]
+puts "driver slew: [dict size $drivers] clock drivers, $driver_sized taken larger"
 global_connect
