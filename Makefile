@@ -715,6 +715,24 @@ $(HANDOFF)/base/views.done $(HANDOFF)/eco/views.done: $(HANDOFF)/%/views.done: $
 		sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(@D)/$(HANDOFF_DESIGN)_$(mode).sdc;)
 	touch $@
 
+# REGISTER MAP
+# Each views folder gets the register map of its block, written from the Registers table of the
+# Eland-PRF interface by bank count and revision. It is remade when the table changes, without the
+# other views. The derivative has the ECO revision's registers.
+REGISTER_MAP := $(HANDOFF_DESIGN)_registers.csv
+ifeq ($(VARIANT),two_banks)
+REGISTER_BANKS := 2
+REGISTER_REVISION_base := eco
+else
+REGISTER_BANKS := 4
+REGISTER_REVISION_base := base
+endif
+REGISTER_REVISION_eco := eco
+
+$(HANDOFF)/base/$(REGISTER_MAP) $(HANDOFF)/eco/$(REGISTER_MAP): $(HANDOFF)/%/$(REGISTER_MAP): $(HANDOFF)/%/views.done \
+		doc/interface.rst flow/register_map.py
+	python3 flow/register_map.py write --banks $(REGISTER_BANKS) --revision $(REGISTER_REVISION_$*) doc/interface.rst $@
+
 # Every view of a revision is read back: the abstract against the database, each model alone in the
 # timer, the constraints with the netlist and parasitics, and the corners against each other.
 # $(call check_views,revision)
@@ -736,10 +754,10 @@ check_views = rm -f $(HANDOFF)/$(1)/work/check*.log $(HANDOFF)/$(1)/work/clock_t
 	passed=$$(grep -c "^PASS " $(HANDOFF)/$(1)/work/check.log); failed=$$(grep -c "^FAIL " $(HANDOFF)/$(1)/work/check.log); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-check_handoff: $(HANDOFF)/base/views.done
+check_handoff: $(HANDOFF)/base/views.done $(HANDOFF)/base/$(REGISTER_MAP)
 	@$(call check_views,base)
 
-check_handoff_eco: $(HANDOFF)/eco/views.done
+check_handoff_eco: $(HANDOFF)/eco/views.done $(HANDOFF)/eco/$(REGISTER_MAP)
 	@$(call check_views,eco)
 
 # The abstract check must fail on a damaged copy of the base revision's LEF, with the first signal
