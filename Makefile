@@ -733,8 +733,23 @@ $(HANDOFF)/base/$(REGISTER_MAP) $(HANDOFF)/eco/$(REGISTER_MAP): $(HANDOFF)/%/$(R
 		doc/interface.rst flow/register_map.py
 	python3 flow/register_map.py write --banks $(REGISTER_BANKS) --revision $(REGISTER_REVISION_$*) doc/interface.rst $@
 
+# The views' netlist is simulated from unknown flops and SRAM words through both resets at their
+# minimum length, with the links idle and scan off. Every register of the map with a numeric reset is
+# then read once over APB, ID first, and must return that value.
+# $(call register_map_check,netlist,register map,work folder)
+register_map_check = rm -rf $(3) && mkdir -p $(3); passed=0; failed=0; $(verdict_function); \
+	python3 flow/register_map.py expect $(2) $(3)/expected.txt > $(3)/expected.log 2>&1; \
+	verdict $$? "$$(tail -1 $(3)/expected.log)"; \
+	if [ ! -f $(3)/expected.txt ]; then verdict 1 "simulation: not run, no expected values"; \
+	elif [ ! -f $(1) ]; then verdict 1 "netlist: $(1) not found"; \
+	else start=$$(date +%s); \
+		$(call simulate,$(1) tb/register_map_tb.sv,register_map_tb,$(3),+register_map=$(3)/expected.txt); status=$$?; \
+		$(call bench_result,,$(3)); fi; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # Every view of a revision is read back: the abstract against the database, each model alone in the
-# timer, the constraints with the netlist and parasitics, and the corners against each other.
+# timer, the constraints with the netlist and parasitics, the corners against each other, and the
+# register map against the netlist.
 # $(call check_views,revision)
 check_views = rm -f $(HANDOFF)/$(1)/work/check*.log $(HANDOFF)/$(1)/work/clock_to_output_*.txt; \
 	run_check() { log=$(HANDOFF)/$(1)/work/check_$$1.log; shift; "$$@" > $$log 2>&1; status=$$?; \
@@ -748,7 +763,9 @@ check_views = rm -f $(HANDOFF)/$(1)/work/check*.log $(HANDOFF)/$(1)/work/clock_t
 		run_check sdc_$$mode env DESIGN=$(HANDOFF_DESIGN) MODE=$$mode CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF)/$(1) \
 			VIEWS=$(VIEWS) sta -no_init -exit flow/check_handoff_sdc.tcl; done; \
 	run_check files env DESIGN=$(HANDOFF_DESIGN) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF)/$(1) \
-		WORK_DIR=$(HANDOFF)/$(1)/work FINAL_GDS=$(HANDOFF_GDS_$(1)) tclsh flow/check_handoff_files.tcl; } \
+		WORK_DIR=$(HANDOFF)/$(1)/work FINAL_GDS=$(HANDOFF_GDS_$(1)) tclsh flow/check_handoff_files.tcl; \
+	register_map() ( $(call register_map_check,$(HANDOFF)/$(1)/$(HANDOFF_DESIGN).v,$(HANDOFF)/$(1)/$(REGISTER_MAP),$(HANDOFF)/$(1)/work/register_map) ); \
+	run_check register_map register_map; } \
 		> $(HANDOFF)/$(1)/work/check.log; \
 	cat $(HANDOFF)/$(1)/work/check.log; \
 	passed=$$(grep -c "^PASS " $(HANDOFF)/$(1)/work/check.log); failed=$$(grep -c "^FAIL " $(HANDOFF)/$(1)/work/check.log); \
@@ -789,6 +806,46 @@ check_handoff_selftest: $(HANDOFF)/base/views.done
 	grep "^FAIL " $(HANDOFF_DAMAGED)/check_layout.log; \
 	if grep -q "^FAIL lef met5 obstructions:" $(HANDOFF_DAMAGED)/check_layout.log && [ $$status -ne 0 ]; then \
 		found=$$((found + 1)); else echo "not reported: lef met5 obstructions"; missed=$$((missed + 1)); fi; \
+	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
+
+# The writer must refuse copies of the interface whose Registers table lost its last border, has
+# text across a column border or lacks the CTRL row. The check must fail on the views' netlist
+# against a map with the other bank count's ID, on ID alone, and against a map without STATUS.
+REGISTER_MAP_DAMAGED := $(HANDOFF)/damaged_register_map
+ifeq ($(VARIANT),two_banks)
+REGISTER_OTHER_BANKS := 4
+else
+REGISTER_OTHER_BANKS := 2
+endif
+.PHONY: check_register_map_selftest
+
+check_register_map_selftest: $(HANDOFF)/base/$(REGISTER_MAP)
+	rm -rf $(REGISTER_MAP_DAMAGED) && mkdir -p $(REGISTER_MAP_DAMAGED)
+	awk '/^0x8000-0x9FFC / { print; getline; next } { print }' doc/interface.rst > $(REGISTER_MAP_DAMAGED)/cut_border.rst
+	sed 's/^0x0008         STATUS/0x0008 register STATUS/' doc/interface.rst > $(REGISTER_MAP_DAMAGED)/crossing_text.rst
+	sed '/^0x0004 /,/^0x0008 /{/^0x0008 /!d;}' doc/interface.rst > $(REGISTER_MAP_DAMAGED)/dropped_row.rst
+	for damage in cut_border crossing_text dropped_row; do \
+		! cmp -s doc/interface.rst $(REGISTER_MAP_DAMAGED)/$$damage.rst || { echo "the $$damage damage did not apply"; exit 1; }; done
+	python3 flow/register_map.py write --banks $(REGISTER_OTHER_BANKS) --revision eco doc/interface.rst \
+		$(REGISTER_MAP_DAMAGED)/other_id.csv
+	sed '/,STATUS,/d' $(HANDOFF)/base/$(REGISTER_MAP) > $(REGISTER_MAP_DAMAGED)/missing_status.csv
+	! cmp -s $(HANDOFF)/base/$(REGISTER_MAP) $(REGISTER_MAP_DAMAGED)/missing_status.csv
+	@found=0; missed=0; \
+	for damage in cut_border crossing_text dropped_row; do \
+		python3 flow/register_map.py write --banks $(REGISTER_BANKS) --revision $(REGISTER_REVISION_base) \
+			$(REGISTER_MAP_DAMAGED)/$$damage.rst $(REGISTER_MAP_DAMAGED)/$$damage.csv > $(REGISTER_MAP_DAMAGED)/$$damage.log 2>&1; \
+		status=$$?; cat $(REGISTER_MAP_DAMAGED)/$$damage.log; \
+		if [ $$status -ne 0 ] && [ ! -f $(REGISTER_MAP_DAMAGED)/$$damage.csv ] && grep -q "^register map: " $(REGISTER_MAP_DAMAGED)/$$damage.log; \
+		then found=$$((found + 1)); else echo "not refused: $$damage"; missed=$$((missed + 1)); fi; done; \
+	( $(call register_map_check,$(HANDOFF)/base/$(HANDOFF_DESIGN).v,$(REGISTER_MAP_DAMAGED)/other_id.csv,$(REGISTER_MAP_DAMAGED)/other_id) ) \
+		> $(REGISTER_MAP_DAMAGED)/other_id.log 2>&1; status=$$?; grep "^FAIL " $(REGISTER_MAP_DAMAGED)/other_id.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL ID: " $(REGISTER_MAP_DAMAGED)/other_id.log \
+		&& [ $$(grep -c "^FAIL " $(REGISTER_MAP_DAMAGED)/other_id.log) -eq 1 ]; then found=$$((found + 1)); \
+	else echo "not reported: ID alone against $(REGISTER_MAP_DAMAGED)/other_id.csv"; missed=$$((missed + 1)); fi; \
+	( $(call register_map_check,$(HANDOFF)/base/$(HANDOFF_DESIGN).v,$(REGISTER_MAP_DAMAGED)/missing_status.csv,$(REGISTER_MAP_DAMAGED)/missing_status) ) \
+		> $(REGISTER_MAP_DAMAGED)/missing_status.log 2>&1; status=$$?; grep "^FAIL " $(REGISTER_MAP_DAMAGED)/missing_status.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL .*rows missing: STATUS" $(REGISTER_MAP_DAMAGED)/missing_status.log; then found=$$((found + 1)); \
+	else echo "not reported: STATUS missing from $(REGISTER_MAP_DAMAGED)/missing_status.csv"; missed=$$((missed + 1)); fi; \
 	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
 
 clean: clean_handoff

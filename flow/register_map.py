@@ -235,17 +235,17 @@ def main():
             writer.writerow(COLUMNS)
             writer.writerows(entries)
             content = buffer.getvalue()
-            summary = f"{len(entries)} registers, ID {entries[0][3]}"
+            summary = f"{arguments.output}, {len(entries)} registers, ID {entries[0][3]}"
         else:
             lines = expected_values(arguments.map)
             content = "".join(f"{line}\n" for line in lines)
-            summary = f"{len(lines)} registers with a numeric reset"
+            summary = f"{arguments.map}, {len(lines)} registers with a numeric reset"
     except (MapError, OSError) as error:
         print(f"register map: {error}", file=sys.stderr)
         return 1
     with open(arguments.output, "w") as handle:
         handle.write(content)
-    print(f"register map: {arguments.output}, {summary}")
+    print(f"register map: {summary}")
     return 0
 
 
