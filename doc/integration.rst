@@ -127,7 +127,9 @@ Views
 =====
 
 ``make handoff`` writes the base revision's views to ``build/handoff/base/`` and ``make handoff_eco`` the
-ECO revision's to ``build/handoff/eco/``. Each set is read back by its check.
+ECO revision's to ``build/handoff/eco/``. Each set is read back by its check. The register map is
+written from the Registers table of the Eland-PRF interface, and its check simulates ``eland_prf.v``
+through both resets and reads every register that has a numeric reset value.
 
 =============================  ================================================================
 file                           contents
@@ -142,6 +144,8 @@ eland_prf_CORNER.spef          parasitics for each corner, from the kit's extrac
 eland_prf_func_75.sdc          constraints of the functional mode at 75 MHz
 eland_prf_func_85.sdc          constraints of the functional mode at 85 MHz
 eland_prf_shift.sdc            constraints of the scan shift mode
+eland_prf_registers.csv        register map (address, name, access, reset, fields) with the ID
+                               and CTRL bits of that block, one row for each LANE_ERRORS k
 =============================  ================================================================
 
 The timing models leave out the ports' driving cells, so the chip's own drivers count once. Timing
