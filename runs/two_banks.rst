@@ -173,3 +173,101 @@ The write to port 0 is not the bank's worst path: the arbitration from a queue's
 macro's read address on port 1 is. The 85 MHz column is a record only, since the derivative has no
 85 MHz grade. It is measured on the 75 MHz layout with the period shortened, and the bank-to-bank path
 would miss by 0.059 ns there.
+
+Clock tree margins
+------------------
+
+The clock check now reads the slew at every load of every clock net at ss, on extracted wires, walking up
+from each sink of either clock to its port. On the layout of 3b75fcf the worst was 0.489 ns, at the
+loads of ``clock_tap_32``, a designed tap of clkinv_8 driving 24 clock gates and 9 leaf delay cells over
+about 270 um. Two other taps read 0.411 and 0.392 ns. The tree rule of 3b75fcf only sized the tree
+builder's cells, so it had left the taps alone. The four-bank block's worst is 0.443 ns, at a gated
+subtree's inv_1 root that read 0.388 ns on placement estimates.
+
+The rule now covers every buffer or inverter on a clock net, the designed taps and nodes too. The first
+layout applied it after the balance steps. It took the three taps to clkinv_16 and eight of the tree
+builder's cells one size up, and the worst clock net fell to 0.412 ns, but the resized taps then came
+about 0.1 ns early, and lane 3's link registers lay 0.343 ns before the mean arrival of the port
+registers. The second layout sizes the designed cells before the taps are balanced. No delay cell of the
+tap list served the three faster taps without passing the latest sink, so the leaf balance brought
+their leaves up instead, with 230 delay cells against 117.
+
+The pclk port registers lay 0.31 ns from their mean because the tree builder put the register block's
+free flops under one bufbuf_16 leaf each, 0.38 ns ahead of the flops behind the block's clock gate, which
+have the gate and three levels of tree below it. A pclk leaf driver more than 0.2 ns ahead of the latest
+pclk sink now gets a delay cell, two in the derivative.
+
+==========================================  ===============  ===============  ===============
+figure, derivative at ss                    3b75fcf          first layout     second layout
+==========================================  ===============  ===============  ===============
+worst clock-net slew, routed                0.489 ns         0.412 ns         0.439 ns
+clk port registers from the mean            0.274 ns         0.343 ns         0.274 ns
+pclk port registers from the mean           0.314 ns         0.047 ns         0.043 ns
+clock skew (sign-off)                       0.55 ns          0.60 ns          0.55 ns
+setup slack (sign-off)                      +1.649 ns        +1.637 ns        +1.593 ns
+hold slack at ff (sign-off)                 +0.117 ns        +0.126 ns        +0.124 ns
+power at 75 MHz, tt (sign-off)              76.54 mW         --               76.61 mW
+leaf delay cells                            117              117              230
+==========================================  ===============  ===============  ===============
+
+The sign-off figures of both new layouts come from ``signoff run ... --only slack,electrical,clocks``
+(with ``power`` for the second), and the clock-net slew from ``make two_banks_check_clock``. The
+second layout's worst clock net is a leaf delay cell's input below a clkbuf_1 of the tree builder,
+0.371 ns on placement estimates, so routing added 0.068 ns there. The check's limit is 0.45 ns, 0.05 ns
+below sign-off's. It fails the tree with a tightened limit of 0.2 ns and the damaged tree of its
+self-test.
+
+In the four-bank block no designed or tree builder's cell reads above 0.40 ns and no pclk leaf lies
+0.2 ns early, so the rule and the pclk step change nothing. ``make compare_release`` against the build of
+6c66c58 passed with the new scripts: both netlists, all seven DEF sections (386,857 cell places, 40,918
+nets' wires, 2,284 clock nets) and all 52 GDS layers are the same.
+
+Rate bound
+----------
+
+The bench's bank term now counts one slot per update, since the arbiter issues the closing marker with a
+granted update. Sign-off's bench at two banks on the default draws gave, in hits per kcycle:
+
+==========================================  ============  ==================
+run                                         rate          bound
+==========================================  ============  ==================
+workload                                    643           643 (bank 1)
+unequal, lane 0 with twice the hits         619           625 (lane 0)
+unequal, busiest lane rotating              632           634 (bank 1)
+unequal, one link empty                     655           656 (bank 1)
+review, rate case                           649           648 (bank 0)
+review, short events                        612           622 (bank 1)
+==========================================  ============  ==================
+
+A closing marker with a slot of its own costs about 2% on the long events of these runs, inside the 3%
+tolerance, so the review run gained a rate case of short events at two banks. On an arbiter patched to
+grant no update in the cycle of a closing marker (tb/rate_bound_mutant.patch), run in the simulator:
+
+==========================  =====================  ======================
+run                         check with markers     check without
+==========================  =====================  ======================
+workload                    passes, 659 / 662      passes, 659 / 676
+unequal, one link empty     passes                 fails, 644 / 664
+review, rate case           passes, 649 / 657      fails, 649 / 671
+review, short events        passes, 565 / 563      fails, 565 / 606
+==========================  =====================  ======================
+
+Over seeds 1 to 30 the patched design failed the short-events case 30 times with the new check and once
+with the old. ``make check_rate_bound_selftest`` runs the review case on both designs and passes only when
+the check fails the patched one.
+
+On the correct design, 3 of 180 judged rates over seeds 1 to 30 fell below the new bound by more than the
+tolerance: short events at seed 17 (621 against 650, 4.5%), the review's rate case at seed 2 (642
+against 667, 3.8%) and one link empty at seed 24 (653 against 674, 3.1%). Under the old bound all 180
+passed, the worst 1.8% short. The grant counts of seed 2 show bank 1 idle in 75 of 1,432 cycles: 45 with
+only entries of E + 2 at its heads while a lane stayed in E, held by a full queue of bank 0, 14 while a
+page cleared, 13 with no entry, and 3 issuing a closing marker alone. The busier bank changed from event
+to event (47 and 52 updates, then 51 and 43, then 53 and 56). Seed 17 showed 82 idle cycles of 1,543, 40
+of them with no entry and 19 while a page cleared. The marker itself never took a slot that an update
+could have had. The shortfall comes from the queue depth and the one event of run-ahead, which the
+derivative shares with the four-bank block, and from the page clear, so it lies in the frozen design
+and is not mended in this release. The bench keeps its default draws, on which every run passes.
+
+At four banks all 23 runs of both revisions gave the same logs on the 2.1 bench and on this one, apart
+from the simulator's warning lines, which name the bench's path and a line number that moved by six.
+``make compare_bank_counts`` passed 18 of 18.
