@@ -185,3 +185,24 @@ views                        build/handoff/base/ and eco/          build/two_ban
   against 97.8 mW for the four-bank block, of which its six SRAMs take 61.1 mW with the 6 mW each that
   the drop budget adds. Like the four-bank figure, it is an estimate, since the SRAMs have typical views
   only.
+
+Taking one of the blocks
+------------------------
+
+A chip takes exactly one of the two blocks, with all of its views from one folder.
+
+#. Choose the block by the sector's hit load and the chip's clock. A chip clocked at 85 MHz takes the
+   four-bank block, since the derivative has only the 75 MHz grade.
+#. Build the views with ``make handoff`` (four-bank, base revision), ``make handoff_eco`` (four-bank,
+   ECO revision) or ``make two_banks_handoff`` (derivative). Each target reads its views back and stops
+   on any failed check.
+#. Take the GDS, the LEF, the netlists, the three Liberty models and the three SPEF files of that
+   folder together. Files of the same name in the other folders belong to another layout.
+#. Time the block with its own constraints: ``eland_prf_func_75.sdc`` and ``eland_prf_shift.sdc`` for
+   either block, and ``eland_prf_func_85.sdc`` for the four-bank block at 85 MHz. The budgets at the ports
+   are the same in both (section Ports and budgets).
+#. Place the abstract with its supply pins on the met5 straps, as in section Supplies. The pins stand
+   on the same sides in both, at positions that the abstract gives.
+#. Software reads ``ID`` and compares it with ``eland_prf_registers.csv`` of the folder, 0x454C_0001 for
+   the four-bank block and 0x454C_0201 for the derivative. The register map is otherwise that of the ECO
+   revision in the derivative.

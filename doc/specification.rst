@@ -877,8 +877,10 @@ RTL freeze of the derivative
 ----------------------------
 
 The derivative's RTL is frozen: rtl/ of commit ca12b18 with the ECO revision's patch (eco/rtl.patch) and
-``ELAND_TWO_BANKS`` defined. Routing and sign-off of its first layouts called for no RTL change. Its die
-area is 2,530.92 x 1,697.28 um = 4,295,641 um2, derived above.
+``ELAND_TWO_BANKS`` defined. Routing and sign-off of its layouts called for no RTL change, and the rate
+shortfall on some seeds (section Rates) is left to the design as frozen. Its die area is
+2,530.92 x 1,697.28 um = 4,295,641 um2, derived above, and its locked limits hold it as a goal of
+4,250,000 to 4,340,000 um2.
 
 Verification
 ============

@@ -67,6 +67,19 @@ b6007d1  detailed route    +0.166   0.000    +0.132   0         0      476,198  
 96e1804  release, base 75  +1.802   0.000    +0.130   0         0      477,708      four_bank_unchanged.rst
 96e1804  release, base 85  +0.234   0.000    +0.130   0         0      477,708      four_bank_unchanged.rst
 96e1804  two banks 75      +1.649   0.000    +0.117   0         0      348,541      four_bank_unchanged.rst
+trial    clock tree        +1.479   0.000    +0.150   --        --     --           two_banks.rst
+trial    global route      +1.530   0.000    +0.150   0         --     --           two_banks.rst
+trial    detailed route    +1.497   0.000    +0.116   0         0      352,328      two_banks.rst
+trial    partial sign-off  +1.637   0.000    +0.126   0         0      352,328      two_banks.rst
+22ef45c  clock tree        +1.209   0.000    +0.150   --        --     --           two_banks.rst
+22ef45c  global route      +1.332   0.000    +0.150   0         --     --           two_banks.rst
+22ef45c  detailed route    +1.372   0.000    +0.127   0         0      349,725      two_banks.rst
+22ef45c  partial sign-off  +1.593   0.000    +0.124   0         0      349,725      two_banks.rst
+87f434f  release, base 75  +1.802   0.000    +0.130   0         0      477,708      signoff_release.rst
+87f434f  release, base 85  +0.234   0.000    +0.130   0         0      477,708      signoff_release.rst
+87f434f  release, ECO 75   +1.802   0.000    +0.130   0         0      477,708      signoff_release.rst
+87f434f  release, ECO 85   +0.234   0.000    +0.130   0         0      477,708      signoff_release.rst
+87f434f  two banks 75      +1.593   0.000    +0.124   0         0      349,725      signoff_release.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO
@@ -90,3 +103,7 @@ The rows of 67cda1d and 3b75fcf are the two-bank derivative, timed against the 7
 and spares in its area. The four-bank block rebuilt with the scripts of those commits gave the netlists,
 DEF and GDS layers of release 2.1 (four_bank_unchanged.rst). The rows of 96e1804 are the clean-checkout
 ``make signoff`` of the five configurations, whose ECO rows equal those of 6c66c58.
+The trial rows of the derivative are a layout of the working checkout between commits a2e8efa and
+22ef45c, with the clock drivers sized after the balance steps, and its sign-off run judged slack,
+electrical and clocks only. The partial sign-off row of 22ef45c also judged power. The rows of 87f434f
+are the release 3.0 runs of all five configurations from a clean checkout (signoff_release.rst).

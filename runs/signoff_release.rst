@@ -1,6 +1,90 @@
 Release runs
 ============
 
+Release 3.0
+-----------
+
+Commit 87f434f was cloned into an empty folder, with an empty ``build/`` and the locked limits beside
+it, and one command rebuilt the four-bank block, its ECO revision and the two-bank derivative from the
+RTL to GDS and judged all five configurations::
+
+  make signoff SIGNOFF_ARGS=--record
+
+It took 81 minutes (01:35 to 02:56 UTC), without other runs beside it. All 33 steps passed, and each
+sign-off run ended ``SIGNOFF PASS`` with its lock check passed::
+
+  eland_prf: SIGNOFF PASS eland_prf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  eland_prf_85: SIGNOFF PASS eland_prf_85: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  eland_prf_eco: SIGNOFF PASS eland_prf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  eland_prf_85_eco: SIGNOFF PASS eland_prf_85_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  eland_prf_two_banks: SIGNOFF PASS eland_prf_two_banks: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS two-bank derivative at 75 MHz: sign-off
+  PASS two-bank derivative: layout and own checks
+  33 passed, 0 failed
+
+The derivative's goals check passed with its outline: ``die_area_um2`` 4,295,680 um2, within 4,250,000
+to 4,340,000 um2 (the DEF's die, 2,530.92 x 1,697.28 um). The run rewrote ``runs/signoff.csv``. The rows of
+the four 2.1 configurations came out digit for digit as recorded in release 2.1, and the derivative's row
+changed only in the figures that its new clock tree moved (setup +1.649 to +1.593 ns, hold +0.117 to
++0.124 ns, power 76.54 to 76.61 mW, cell area 348,541 to 349,725 um2, wire length 1.650 to 1.654 m). The
+own checks of the derivative passed: floorplan, clock (clock-net slew 0.439 ns of 0.45 ns), cells by
+origin, SRAM input slew (0.083 ns at ss, 0.039 ns at ff), scan shift through the eight chains (881 to
+882 clk flops in chains 0 to 6, 89 pclk flops in chain 7), the four-state check, the configuration
+checker, the equivalence of its placed netlist and the hand-off views with the register map read back
+(``ID`` 0x454C_0201). The whole output is in ``signoff_excerpts/make_signoff_release_3_0.txt``, and the
+derivative's picture in ``runs/`` was drawn by this run.
+
+Release bars
+~~~~~~~~~~~~
+
+In the same clone and on the same build, all five configurations were then judged with the release
+bars, by the same command (layouts and views stood, so only the sign-off runs and own checks ran)::
+
+  make signoff SIGNOFF_ARGS=--release
+
+It took 74 minutes (02:56 to 04:10 UTC). All 33 steps passed, and each sign-off run ended
+``SIGNOFF PASS`` with its lock check and its record check passed, so every recorded figure was met
+again::
+
+  eland_prf: SIGNOFF PASS eland_prf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  eland_prf_85: SIGNOFF PASS eland_prf_85: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  eland_prf_eco: SIGNOFF PASS eland_prf_eco: 31 passed; not applicable: rebuilt, levels, faults
+  eland_prf_85_eco: SIGNOFF PASS eland_prf_85_eco: 31 passed; not applicable: rebuilt, levels, faults
+  eland_prf_two_banks: SIGNOFF PASS eland_prf_two_banks: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each run's whole output, with every note, is in ``signoff_excerpts/NAME_release_3_0.txt``, and the
+make output in ``signoff_excerpts/make_signoff_release_bars_3_0.txt``. The derivative's notes name what
+it does not judge, as the four-bank runs do: its SRAMs are black boxes to DRC and LVS, DRC leaves out
+density, power leaves out glitches, the same two mutants survive as in the four-bank block, and its
+two-cycle paths at constraints/func.sdc lines 109 and 110 and constraints/two_banks.sdc
+lines 6 and 7 rest on the project's own checker (``make check_config_paths``), not on a proof.
+
+Four-bank block unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same clone, the four-bank build was compared with a build of commit 6c66c58, and the RTL with
+release 2.1's::
+
+  make compare_release RELEASE_BUILD=<build of 6c66c58>
+  PASS netlist synth/eland_prf.v
+  PASS netlist flow/results/sky130hd/eland_prf/base/6_final.v
+  PASS def die area: 1 the same
+  PASS def macro places: 8 the same
+  PASS def pin places: 311 the same
+  PASS def supply grid: 2 the same
+  PASS def clock nets: 2284 the same
+  PASS def every cell's place: 386857 the same
+  PASS def every net's wires: 40918 the same
+  PASS gds: differ: none same: 52 layers
+  10 passed, 0 failed
+
+  make check_release_rtl
+  PASS release rtl: rtl elaborates to the reference of 6c66c58
+  1 passed, 0 failed
+
+The ECO revision's layout is made from the base's by the same ECO stage, and its four sign-off figures
+and its cell-change and GDS layer checks came out as in release 2.1.
+
 Release 2.1
 -----------
 

@@ -149,8 +149,11 @@ configuration checker over the derivative's 12 runs and the forced early write (
 its placed netlist with its RTL (6,512 registers each), and the hand-off views (32).
 
 The pclk port registers lie further from their mean than in the four-bank block (the earliest is
-``apb_pslverr``'s flop, 0.31 ns before the mean). The aim of 0.3 ns was set for the core clock's tree,
-and the cause in the pclk tree was not read. The figure is listed in the README.
+``apb_pslverr``'s flop, 0.31 ns before the mean). The aim of 0.3 ns was set for the core clock's tree.
+The cause was read and mended later (section Clock tree margins).
+
+The picture below is the release layout, drawn by the clean run of commit 87f434f, whose tree differs
+from this layout's only as section Clock tree margins describes.
 
 .. image:: eland_prf_two_banks_routed.png
    :width: 640
@@ -271,3 +274,18 @@ and is not mended in this release. The bench keeps its default draws, on which e
 At four banks all 23 runs of both revisions gave the same logs on the 2.1 bench and on this one, apart
 from the simulator's warning lines, which name the bench's path and a line number that moved by six.
 ``make compare_bank_counts`` passed 18 of 18.
+
+Tree builder at 100 um
+----------------------
+
+The tree builder's stop at clusters of 100 um was reproduced on the saved placement of the derivative,
+by the flow's clock tree step and by a script of the same commands. Its message names no branch and the
+failed step leaves no tree, so the failing branch could not be read. The stop needs the inverter trees,
+the designed upper levels and the taps held as clkinv_8 together, and above 95 um it comes and goes with
+the diameter alone. Built from the nets of two taps, 13 and 21, it still stopped, and tap 13 drives 9
+clock gates and 13 leaf buffers on its own. The input is sound: every sink lies below its own tap and
+sees an even count of inverters. The evidence is in tools/README.rst, section Notes.
+
+Taps of clkinv_16 let the tree build at 100 um in every trial, but the clock tree step then gave
+0.567 ns of skew at ss with 532 leaf delay cells, against 0.461 ns and 230 at 80 um, on placement
+estimates. The derivative keeps clusters of 80 um.
