@@ -60,18 +60,21 @@ write_defs = for stage in $(1); do \
 # CONSTRAINTS
 # The functional constraints of a speed grade are its clock file followed by the shared file, and for
 # the derivative by its own file.
-# Synthesis keeps the released 75 MHz settings. The layout is closed against the 85 MHz grade,
-# whose setup checks are each tighter than the 75 MHz grade's and whose hold checks are the same.
+# Synthesis keeps the released 75 MHz settings. The layout of either variant is closed against the
+# 85 MHz grade, whose setup checks are each tighter than the 75 MHz grade's and whose hold checks are
+# the same, so one database serves both grades. The derivative keeps the placement of its 75 MHz
+# release and takes the 85 MHz constraints from the clock tree on (CLOSURE_SDC), because placed for
+# 85 MHz its clock tree drew 2.1 mW more.
 FUNC_SDC_75 := $(BUILD)/constraints/func_75.sdc
 FUNC_SDC_85 := $(BUILD)/constraints/func_85.sdc
 FUNC_SDC_INPUTS := constraints/clock_75.sdc constraints/clock_85.sdc constraints/func.sdc
-# The derivative is closed against the 75 MHz constraints alone.
 ifeq ($(VARIANT),two_banks)
 LAYOUT_SDC := $(FUNC_SDC_75)
 else
 LAYOUT_SDC := $(FUNC_SDC_85)
 endif
 export FLOW_SDC := $(abspath $(LAYOUT_SDC))
+export CLOSURE_SDC := $(abspath $(FUNC_SDC_85))
 
 $(BUILD)/constraints/func_%.sdc: constraints/clock_%.sdc constraints/func.sdc $(VARIANT_SDC)
 	mkdir -p $(@D) && cat $^ > $@
@@ -167,8 +170,8 @@ clock_report = DB_IN=$(RESULTS)/$(1).odb SDC=$(RESULTS)/$(2) VIEWS=$(VIEWS) PARA
 
 cts: $(RESULTS)/4_cts.odb
 
-$(STAMPS)/cts.sha: FORCE $(RESULTS)/3_3_place_gp.odb
-	@$(call update_stamp,$(STAMPS)/place.sha $(CTS_INPUTS))
+$(STAMPS)/cts.sha: FORCE $(RESULTS)/3_3_place_gp.odb $(FUNC_SDC_85)
+	@$(call update_stamp,$(STAMPS)/place.sha $(CTS_INPUTS) $(FUNC_SDC_85))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
@@ -299,6 +302,20 @@ compare_release_selftest: $(FINAL_GDS)
 	if [ $$status -eq 0 ]; then echo "the comparison passed the ECO build"; missed=$$((missed + 1)); fi; \
 	echo "$$found passed, $$missed failed"; [ $$missed -eq 0 ]
 
+# PATH REPORT
+# The worst paths, and the worst path of each class at ss, of a routed database read with the source
+# constraints of one grade (GRADE, 75 or 85) after extraction, as sign-off reads them, with scan_en and
+# test_mode free as in the flow. PATH_DB names another database, such as one of an earlier release.
+GRADE ?= 85
+PATH_DB ?= $(RESULTS)/6_final.odb
+.PHONY: path_report
+path_report: $(FUNC_SDC_75) $(FUNC_SDC_85)
+	@[ -f $(PATH_DB) ] || { echo "FAIL path report: $(PATH_DB) not found"; exit 1; }
+	mkdir -p $(CHECKS)
+	DB_IN=$(PATH_DB) SDC=$(BUILD)/constraints/func_$(GRADE).sdc VIEWS=$(VIEWS) $(call layout_script,flow/path_report.tcl) \
+		> $(CHECKS)/paths_$(GRADE).rpt 2>&1 || { tail -20 $(CHECKS)/paths_$(GRADE).rpt; exit 1; }
+	@grep -E "^(setup|hold|class) " $(CHECKS)/paths_$(GRADE).rpt
+
 # CELL ORIGINS
 # The cells of the final layout by the step that made them, repair's by kind.
 .PHONY: cell_origins
@@ -324,13 +341,13 @@ power_shares_eco:
 
 # SRAM INPUT SLEW
 # The worst routed slew at the SRAMs' address, data, mask and select inputs, one corner at a time.
-# The constraints are the source ones that the layout was closed against, because the flow's name the
-# slow library in every driving cell.
+# The constraints are the source ones of the 85 MHz grade, which the layout was closed against,
+# because the flow's name the slow library in every driving cell.
 SRAM_SLEW_CORNERS := ss ff
 
 # $(call sram_slew,log prefix,settings,database)
 sram_slew = status=0; for corner in $(SRAM_SLEW_CORNERS); do log=$(1)_$$corner.log; \
-	$(2) DB_IN=$(or $(3),$(RESULTS)/6_final.odb) SDC=$(LAYOUT_SDC) VIEWS=$(VIEWS) CORNER=$$corner \
+	$(2) DB_IN=$(or $(3),$(RESULTS)/6_final.odb) SDC=$(FUNC_SDC_85) VIEWS=$(VIEWS) CORNER=$$corner \
 		$(call layout_script,flow/check_sram_slew.tcl) > $$log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL) " $$log || { tail -20 $$log; status=1; }; done
 

@@ -102,8 +102,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -tree_buf sky130_fd
   -sink_clustering_size 32 -sink_clustering_max_diameter $(CLOCK_CLUSTER_DIAMETER) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
-export FLOW_CONSTRAINTS = $(SDC_FILE)
+export FLOW_CONSTRAINTS = $(or $(CLOSURE_SDC),$(SDC_FILE))
 export HOLD_SLACK_MARGIN = 0.15
+ifeq ($(ELAND_VARIANT),two_banks)
+export CONSTRAINTS_AFTER_BALANCE = 1
+export SRAM_CLOCK_DRIVE_2 = 1
+endif
 
 # ROUTING
 # Layer adjustments are made in flow/global_route_pre.tcl and antennas are repaired with a margin

@@ -62,3 +62,24 @@ foreach iterm $sram_pins {
   incr delayed
 }
 puts "sram clocks: $delayed of [llength $sram_pins] pins delayed"
+
+# DRIVERS OF DRIVE 1
+# The derivative takes a drive-1 cell at an SRAM clock pin one size up. Bank 0's pin read 0.154 ns at
+# tt, over the limit of 0.150 ns, behind a buf_1 of the tree builder once its layout was repaired for
+# 85 MHz. The four-bank block keeps the tree that it was released with.
+if {[info exists ::env(SRAM_CLOCK_DRIVE_2)]} {
+  set resized 0
+  foreach iterm $sram_pins {
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sky130_fd_sc_hd__(clk)?buf)_1$} $master -> family]} continue
+      replace_cell [get_cells [$inst getName]] [get_lib_cells */${family}_2]
+      puts "sram clocks: [$inst getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from $master to ${family}_2"
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+  puts "sram clocks: $resized drivers of drive 1 taken to drive 2"
+}
