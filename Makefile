@@ -442,14 +442,14 @@ CI := $(BUILD)/ci
 CI_SIGNOFF := lock,design,bench,mutants,coverage
 PLACED_DEF_EARLY := $(RESULTS)/3_3_place_gp.def
 TWO_BANKS_PLACED_DEF := build/two_banks/flow/results/sky130hd/eland_prf/base/3_3_place_gp.def
-CONFIGURATIONS := eland_prf eland_prf_85 eland_prf_eco eland_prf_85_eco eland_prf_two_banks
+CONFIGURATIONS := eland_prf eland_prf_85 eland_prf_eco eland_prf_85_eco eland_prf_two_banks eland_prf_two_banks_85
 CI_CHECKS := check_floorplan check_floorplan_selftest check_place_selftest check_equivalence \
 	check_scan_shift check_scan_shift_selftest check_four_state check_four_state_selftest \
 	eco_source eco_compare eco_compare_selftest frozen_compare frozen_compare_selftest check_config_paths \
 	check_release_rtl check_release_rtl_selftest compare_bank_counts compare_bank_counts_selftest \
 	check_rate_bound_selftest
 CI_TWO_BANKS_CHECKS := two_banks_check_floorplan two_banks_check_equivalence two_banks_check_scan_shift \
-	two_banks_check_four_state two_banks_check_config_paths
+	two_banks_check_four_state two_banks_check_config_paths two_banks_frozen_compare two_banks_frozen_compare_selftest
 
 # $(call ci_function,configurations): sign-off's function checks of each, one after another, on 4 cores
 ci_function = for name in $(1); do \
@@ -470,10 +470,10 @@ ci:
 	for target in $(CI_TWO_BANKS_CHECKS); do \
 		$(MAKE) --no-print-directory $$target > $(CI)/$$target.log 2>&1; report $$target $$?; done; \
 	wait $$function_job; report signoff_function $$?; \
-	{ $(call ci_function,eland_prf_85 eland_prf_eco); } & first_chain=$$!; \
+	{ $(call ci_function,eland_prf_85 eland_prf_eco eland_prf_two_banks_85); } & first_chain=$$!; \
 	{ $(call ci_function,eland_prf_85_eco eland_prf_two_banks); } & second_chain=$$!; \
 	for name in $(CONFIGURATIONS); do \
-		placed=$(PLACED_DEF_EARLY); [ $$name = eland_prf_two_banks ] && placed=$(TWO_BANKS_PLACED_DEF); \
+		placed=$(PLACED_DEF_EARLY); case $$name in eland_prf_two_banks*) placed=$(TWO_BANKS_PLACED_DEF);; esac; \
 		signoff run signoff/$$name.toml --early $$placed --out $(BUILD)/signoff/early_$$name -j 6 \
 			> $(CI)/signoff_early_$$name.log 2>&1; report signoff_early_$$name $$?; done; \
 	wait $$first_chain $$second_chain; \
@@ -601,15 +601,15 @@ check_four_state_selftest:
 
 # SIGN-OFF
 # Rebuilds both revisions of the four-bank block and the two-bank derivative from the RTL to GDS,
-# runs the sign-off command on each revision at both speed grades, side by side, and on the
-# derivative at 75 MHz, and then the project's own checks on each one's final design and views. Every
-# step runs, one line gives the verdict of each revision at each grade, of the derivative and of
-# each one's own checks, and the last line counts the steps. SIGNOFF_ARGS=--record writes the runs'
+# runs the sign-off command on each of the three layouts at both speed grades, side by side, and then
+# the project's own checks on each one's final design and views. Every step runs, one line gives the
+# verdict of each layout at each grade and of each one's own checks, and the last line counts the
+# steps. SIGNOFF_ARGS=--record writes the runs'
 # figures to runs/signoff.csv.
 FINAL_NETLIST := $(RESULTS)/6_final.v
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_ARGS ?=
-# Both grades of a revision are signed off side by side, on 7 cores each, and the derivative alone.
+# Both grades of a layout are signed off side by side, on 7 cores each.
 SIGNOFF_CORES ?= 7
 SIGNOFF_CHECKS_base := check_floorplan check_clock cell_origins check_sram_slew check_scan_shift check_four_state check_config_paths handoff
 SIGNOFF_CHECKS_eco := check_eco_changes compare_gds_layers check_equivalence_eco check_clock_eco check_sram_slew_eco check_scan_shift_eco \
@@ -627,21 +627,21 @@ signoff:
 		else tail -20 $(SIGNOFF_LOGS)/$$1.log; echo "FAIL $$1"; failed=$$((failed + 1)); \
 		eval "failed_$$3=1"; fi; }; \
 	failed_base_75=0; failed_base_85=0; failed_base=0; failed_eco_75=0; failed_eco_85=0; failed_eco=0; \
-	failed_two_banks_75=0; failed_two_banks=0; \
+	failed_two_banks_75=0; failed_two_banks_85=0; failed_two_banks=0; \
 	$(MAKE) --no-print-directory layout > $(SIGNOFF_LOGS)/layout.log 2>&1; report layout $$? base; \
 	$(MAKE) --no-print-directory eco_layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1; report eco_layout $$? eco; \
 	$(MAKE) --no-print-directory two_banks_layout > $(SIGNOFF_LOGS)/two_banks_layout.log 2>&1; report two_banks_layout $$? two_banks; \
 	for revision in base eco two_banks; do \
 		grades="75 85"; cores=$(SIGNOFF_CORES); netlist=$(FINAL_NETLIST); \
-		if [ $$revision = two_banks ]; then grades=75; cores=$$((2 * $(SIGNOFF_CORES))); netlist=$(TWO_BANKS_FINAL_NETLIST); fi; \
+		[ $$revision = two_banks ] && netlist=$(TWO_BANKS_FINAL_NETLIST); \
 		for grade in $$grades; do \
-			config=eland_prf; [ $$grade = 85 ] && config=$${config}_85; [ $$revision = eco ] && config=$${config}_eco; \
-			[ $$revision = two_banks ] && config=$${config}_two_banks; \
+			config=eland_prf; [ $$revision = two_banks ] && config=$${config}_two_banks; \
+			[ $$grade = 85 ] && config=$${config}_85; [ $$revision = eco ] && config=$${config}_eco; \
 			signoff run signoff/$$config.toml -j $$cores $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_$$config.log 2>&1 & \
 		done; wait; \
 		for grade in $$grades; do \
-			config=eland_prf; [ $$grade = 85 ] && config=$${config}_85; [ $$revision = eco ] && config=$${config}_eco; \
-			[ $$revision = two_banks ] && config=$${config}_two_banks; \
+			config=eland_prf; [ $$revision = two_banks ] && config=$${config}_two_banks; \
+			[ $$grade = 85 ] && config=$${config}_85; [ $$revision = eco ] && config=$${config}_eco; \
 			grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(SIGNOFF_LOGS)/signoff_$$config.log | sed "s/^/$$config: /"; \
 			grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff_$$config.log; report signoff_$$config $$? $${revision}_$$grade; \
 		done; \
@@ -656,8 +656,9 @@ signoff:
 			else echo "FAIL revision $$revision at $$grade MHz: sign-off, see the lines above"; fi; done; \
 		if eval "[ \$$failed_$$revision -eq 0 ]"; then echo "PASS revision $$revision: layout and own checks"; \
 		else echo "FAIL revision $$revision: layout or own checks, see the lines above"; fi; done; \
-	if [ $$failed_two_banks_75 -eq 0 ]; then echo "PASS two-bank derivative at 75 MHz: sign-off"; \
-	else echo "FAIL two-bank derivative at 75 MHz: sign-off, see the lines above"; fi; \
+	for grade in 75 85; do \
+		if eval "[ \$$failed_two_banks_$$grade -eq 0 ]"; then echo "PASS two-bank derivative at $$grade MHz: sign-off"; \
+		else echo "FAIL two-bank derivative at $$grade MHz: sign-off, see the lines above"; fi; done; \
 	if [ $$failed_two_banks -eq 0 ]; then echo "PASS two-bank derivative: layout and own checks"; \
 	else echo "FAIL two-bank derivative: layout or own checks, see the lines above"; fi; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
@@ -673,12 +674,7 @@ signoff:
 HANDOFF := $(BUILD)/handoff
 HANDOFF_DESIGN := eland_prf
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-# The derivative has no 85 MHz grade.
-ifeq ($(VARIANT),two_banks)
-HANDOFF_MODES := func_75 shift
-else
 HANDOFF_MODES := func_75 func_85 shift
-endif
 HANDOFF_SDC_func_75 := $(FUNC_SDC_75)
 HANDOFF_SDC_func_85 := $(FUNC_SDC_85)
 HANDOFF_SDC_shift := constraints/shift.sdc
