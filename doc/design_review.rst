@@ -101,3 +101,19 @@ Budgets that were recomputed and found to hold:
 - State addressing of 512 words by page and pattern ID bits 8 to 1.
 - A latency of 11 cycles, and about 2.9 survivors per hit as the bench figures imply.
 - About 33,700 placed cells against the ceiling of 40,000.
+
+Release 3.1: the derivative's 85 MHz grade
+-------------------------------------------
+
+The plan for the derivative's second speed grade was checked in the same way, by reading the plan
+against the release 3.0 checks and databases and by arithmetic. Its rows carry their own numbers G1 to G5.
+
+.. csv-table::
+   :header: "id", "failing case", "severity", "fix", "covered by"
+   :widths: 4, 40, 7, 29, 20
+
+   "G1", "The plan held any RTL change of the derivative to ``make frozen_compare``, whose reference is the four-bank base RTL of commit 50c3136 (four banks, no ECO patch, ``ID`` 0x454C_0001). The unchanged derivative already differs from it at ``hit<k>_ready``, ``road_valid`` and ``ID`` (643 against 1000 hits per kcycle), so that check fails with or without a change and cannot judge one.", "high", "The derivative's reference is its own frozen RTL, commit ca12b18's RTL with that commit's ECO patch and ``ELAND_TWO_BANKS``. The comparison at two banks was seen to pass on the unchanged RTL and to fail on damaged copies before it could judge a change. No RTL change was needed for 85 MHz.", "make two_banks_frozen_compare (21 of 21 on the release 3.0 RTL, over the bench's runs and the eco run) and make two_banks_frozen_compare_selftest (a state memory bit and the two-bank ID damaged in the frozen copy, reported at road_data and apb_prdata), both in CI"
+   "G2", "The plan said that the per-kcycle figures do not move with the period. Sign-off runs the bench at the configuration's clock, and the clk to pclk ratio moves the draws' timing. The four-bank bench gave 1000 and 999 bank updates per kcycle at 75 and 85 MHz, and 623 against 622 hits on an unequal run. The two-bank rate checks allow 3% below each run's bound, and 3 of 180 rates over other seeds fell 3.1 to 4.5% short, so the 85 MHz bench could fail on a correct design.", "medium", "The new configuration's bench was run on the release 3.0 sources and database before its limits were locked, with 16 of 16 items passed. The plan no longer says that the figures do not move. A rate that fails on the correct design stays in as a listed miss, and the tolerance is not widened.", "sign-off bench of eland_prf_two_banks_85 and eland_prf_two_banks, each rate printed beside its bound (runs, record Two-bank derivative at 85 MHz)"
+   "G3", "The flow's reset path was misjudged twice. ``rst_n`` enters at 40% of the period, so the 1.568 ns cut costs 0.6 x 1.568 = 0.941 ns, and +0.793 ns on the layout of 3b75fcf becomes about -0.148 ns at 85 MHz. The flow times that path on purpose, because its test-control step frees ``scan_en`` and ``test_mode`` so that shift paths and direct resets are repaired, and restoring the case analysis would leave the shift paths unrepaired.", "medium", "The figure is corrected, and the flow keeps timing both modes at once. On the release 3.0 database the path through the test-mode bypass reads +0.954 ns at 85 MHz, and on the release 3.1 database +1.608 ns, met by repair, so no exception bounds it and sign-off's constraints are unchanged.", "make two_banks_path_report at both grades on both databases, and sign-off slack in func and shift of both derivative configurations"
+   "G4", "The power goals scaled the fixed 36 mW of six macros by 6.1%. Outside the fixed 48 mW the four-bank block rose by 12.0% (55.77 against 49.78 mW), which gives about 81.5 mW for the derivative, so 83.0 mW left 1.8%, not 2%. A layout at 83.0 mW at 85 MHz draws about 77.95 mW at 75 MHz, so a 75 MHz goal of 78.1 mW could never bind.", "medium", "The release 3.0 database was measured at 85 MHz by sign-off's power check before the goal was set (81.805 mW), and one goal at 85 MHz allows 2% over it, 83.4 mW. The 75 MHz power is recorded, not bounded. A layout placed for 85 MHz drew 83.946 mW, so the derivative keeps the placement of release 3.0.", "sign-off power and goals of eland_prf_two_banks_85, the power of eland_prf_two_banks recorded, and the power by share in the record"
+   "G5", "The starting figures (-0.059 ns on the bank path, +0.793 ns in the flow, +1.649 ns at sign-off) came from the layout of 3b75fcf, which the release layout of 87f434f replaced. The four-bank block's +1.661 ns came from a layout repaired against 85 MHz, so the comparison did not place the cause in the derivative's floorplan.", "low", "Sign-off's slack at 85 MHz was read on the release database of 87f434f (+0.025 ns at ss), and the flow's paths were read on it before a fix was chosen. In the flow's reading that database misses 85 MHz on the bank's read address and the lane's stall loops, by up to 0.143 ns, which the repair for 85 MHz closes.", "the starting point in the record Two-bank derivative at 85 MHz, and sign-off slack of both derivative configurations"

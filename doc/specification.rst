@@ -791,8 +791,42 @@ release 2.1 and the derivative's on its layout of commit 3b75fcf (runs, record T
 longer route took 0.19 ns, inside the budget. The bank's worst path is not the write, which keeps more
 than 7 ns, but the arbitration from a queue's read pointer to the macro's read address on port 1.
 
-At 85 MHz the period is 1.568 ns shorter, which would leave the bank's worst path at -0.059 ns. The
-derivative has no 85 MHz grade in this release, and that figure is a record only.
+85 MHz grade
+------------
+
+The derivative ships in the same two grades as the four-bank block (section Speed grades), 75 and 85 MHz
+from one layout, with the same port budgets and bars. Only the power goal is the derivative's own. At
+85 MHz every single-cycle path in the core loses 1.568 ns, and the ports keep the figures of section
+Speed grades.
+
+Its loops have the following budgets at 85 MHz. A single-cycle path has 11.765 - 0.4 = 11.365 ns less
+the capture pin's setup and the difference of the two clock arrivals. The reset release from ``rst_n``
+has 60% of the period, 7.059 ns, since the input takes 40% outside.
+
+=========================================  ==============================  ============  ============
+path                                       start and end                   release 3.0   release 3.1
+=========================================  ==============================  ============  ============
+bank read, queue head to read address      queue read pointer, port 1      -0.050 ns     +0.557 ns
+bank read, page select to read address     ``read_page``, port 1           -0.122 ns     +0.529 ns
+bank read, closing marker to read address  ``read_close``, port 1          -0.036 ns     +0.364 ns
+update loop, read data to write data       read data register, port 0      +5.734 ns     +5.613 ns
+lane stall loop                            FIFO count to ``hit_ready``     -0.143 ns     +0.451 ns
+lane credits                               candidate count to credits      -0.043 ns     +0.503 ns
+hit link inputs                            ``hit<k>`` to link register     +0.230 ns     +0.828 ns
+reset release, through the bypass          ``rst_n`` to reset pins         +0.954 ns     +1.608 ns
+reset to the event gates' enables          ``rst_n`` to clock gates        +0.391 ns     +0.999 ns
+=========================================  ==============================  ============  ============
+
+The slacks are at ss, 85 MHz, on each release's routed database, read as sign-off reads the constraints
+(after extraction) with ``scan_en`` and ``test_mode`` free, as the flow times them (``make
+two_banks_path_report``). The layout of release 3.0 was closed at 75 MHz and misses at 85 MHz on the
+bank's reads of its own macro and on the lane's stall loops, by up to 0.143 ns. Sign-off's own reading of
+that database is +0.025 ns, because its port budgets take another reference pin. Release 3.1 keeps that
+layout's placement and repairs from the clock tree on against the 85 MHz constraints. That sizes and
+buffers the bank's read address and the lanes' stall loops, with no RTL change.
+
+The reset release in the flow runs from ``rst_n`` through the reset synchronizer's test-mode bypass,
+which exists only in the shift mode at 40 ns. It keeps +1.608 ns at 85 MHz, so no exception bounds it.
 
 Outline
 -------
