@@ -80,6 +80,21 @@ trial    partial sign-off  +1.637   0.000    +0.126   0         0      352,328  
 87f434f  release, ECO 75   +1.802   0.000    +0.130   0         0      477,708      signoff_release.rst
 87f434f  release, ECO 85   +0.234   0.000    +0.130   0         0      477,708      signoff_release.rst
 87f434f  two banks 75      +1.593   0.000    +0.124   0         0      349,725      signoff_release.rst
+trial    clock tree        +0.325   0.000    +0.150   --        --     --           two_banks_85.rst
+trial    global route      +0.265   0.000    +0.150   0         --     --           two_banks_85.rst
+trial    detailed route    +0.272   0.000    +0.117   0         0      355,179      two_banks_85.rst
+trial    sign-off, 85 MHz  +0.089   0.000    +0.114   0         --     355,179      two_banks_85.rst
+trial    clock tree        +0.320   0.000    +0.150   --        --     --           two_banks_85.rst
+trial    global route      +0.539   0.000    +0.150   0         --     --           two_banks_85.rst
+trial    detailed route    +0.478   0.000    +0.119   0         0      354,553      two_banks_85.rst
+trial    clock tree        +0.329   0.000    +0.150   --        --     --           two_banks_85.rst
+trial    global route      +0.306   0.000    +0.150   0         --     --           two_banks_85.rst
+trial    detailed route    +0.246   0.000    +0.110   0         0      351,047      two_banks_85.rst
+2ba5b0a  clock tree        +0.301   0.000    +0.150   --        --     --           two_banks_85.rst
+2ba5b0a  global route      +0.385   0.000    +0.143   0         --     --           two_banks_85.rst
+2ba5b0a  detailed route    +0.364   0.000    +0.124   0         0      353,434      two_banks_85.rst
+2ba5b0a  sign-off, 85 MHz  +0.518   0.000    +0.113   0         0      353,434      two_banks_85.rst
+2ba5b0a  sign-off, 75 MHz  +2.086   0.000    +0.113   0         0      353,434      two_banks_85.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO
@@ -107,3 +122,9 @@ The trial rows of the derivative are a layout of the working checkout between co
 22ef45c, with the clock drivers sized after the balance steps, and its sign-off run judged slack,
 electrical and clocks only. The partial sign-off row of 22ef45c also judged power. The rows of 87f434f
 are the release 3.0 runs of all five configurations from a clean checkout (signoff_release.rst).
+The rows from the first trial down to 2ba5b0a are the derivative timed at 85 MHz (11.765 ns). The three
+trials are layouts of the working checkout before 2ba5b0a: placed for 85 MHz with 90 um clusters, the
+same with the constraints read again after the tree's balance, and the release 3.0 placement with the
+85 MHz constraints from the clock tree on, before the SRAM clock drivers were sized. The first trial's
+sign-off run was stopped before DRC and LVS. The sign-off rows of 2ba5b0a are the full runs of
+both derivative configurations on that build.
