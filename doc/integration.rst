@@ -166,7 +166,7 @@ item                         four-bank block                       two-bank deri
 ===========================  ====================================  ====================================
 die                          2699.74 x 1808.80 um, 4.883 mm2       2530.92 x 1697.28 um, 4.296 mm2
 SRAMs                        eight                                 six, all 512x32
-speed grades                 75 and 85 MHz                         75 MHz
+speed grades                 75 and 85 MHz, one layout             75 and 85 MHz, one layout
 revisions                    base and ECO                          one, with ``CTRL.dead_cap``
 views                        build/handoff/base/ and eco/          build/two_banks/handoff/base/
 ===========================  ====================================  ====================================
@@ -181,26 +181,28 @@ views                        build/handoff/base/ and eco/          build/two_ban
 - ``make two_banks_handoff`` writes the derivative's views into their own folder, with the files named
   as in the four-bank block's views. The module is ``eland_prf`` in both, so a chip takes one of the two
   blocks, not both.
-- The derivative's power at 75 MHz, on the workload run at the typical corner, is 76.5 mW by sign-off,
-  against 97.8 mW for the four-bank block, of which its six SRAMs take 61.1 mW with the 6 mW each that
-  the drop budget adds. Like the four-bank figure, it is an estimate, since the SRAMs have typical views
-  only.
+- Both speed grades of the derivative are one layout, as in the four-bank block. A part sold at 85 MHz
+  is the same GDS, netlist and views as one sold at 75 MHz, signed off at each grade on that database.
+- The derivative's power on the workload run at the typical corner is 76.8 mW at 75 MHz and 82.0 mW at
+  85 MHz by sign-off, against 97.8 and 103.8 mW for the four-bank block. Its six SRAMs take 61.1 and
+  64.4 mW of it, with the 6 mW each that the drop budget adds. Like the four-bank figures, these are
+  estimates, since the SRAMs have typical views only.
 
 Taking one of the blocks
 ------------------------
 
 A chip takes exactly one of the two blocks, with all of its views from one folder.
 
-#. Choose the block by the sector's hit load and the chip's clock. A chip clocked at 85 MHz takes the
-   four-bank block, since the derivative has only the 75 MHz grade.
+#. Choose the block by the sector's hit load. Both blocks come in the 75 and 85 MHz grades, each grade
+   from the same layout.
 #. Build the views with ``make handoff`` (four-bank, base revision), ``make handoff_eco`` (four-bank,
    ECO revision) or ``make two_banks_handoff`` (derivative). Each target reads its views back and stops
    on any failed check.
 #. Take the GDS, the LEF, the netlists, the three Liberty models and the three SPEF files of that
    folder together. Files of the same name in the other folders belong to another layout.
-#. Time the block with its own constraints: ``eland_prf_func_75.sdc`` and ``eland_prf_shift.sdc`` for
-   either block, and ``eland_prf_func_85.sdc`` for the four-bank block at 85 MHz. The budgets at the ports
-   are the same in both (section Ports and budgets).
+#. Time the block with its own constraints: ``eland_prf_func_75.sdc`` or ``eland_prf_func_85.sdc`` for
+   the chip's grade, and ``eland_prf_shift.sdc``. The budgets at the ports are the same in both blocks
+   and both grades (section Ports and budgets).
 #. Place the abstract with its supply pins on the met5 straps, as in section Supplies. The pins stand
    on the same sides in both, at positions that the abstract gives.
 #. Software reads ``ID`` and compares it with ``eland_prf_registers.csv`` of the folder, 0x454C_0001 for

@@ -313,8 +313,8 @@ Two-bank derivative
 ===================
 
 The two-bank derivative has the ports, word formats, port budgets and register map of the ECO revision.
-It has no 85 MHz grade, so its ``clk`` runs at 13.333 ns. It differs at the ports and registers
-as follows.
+Its ``clk`` runs at 13.333 ns or 11.765 ns, in the same two grades as the four-bank block. It differs at
+the ports and registers as follows.
 
 - ``ID`` reads its own value (section Registers).
 - ``CTRL.dead_cap`` is present as in the ECO revision, with the same write rule, and resets to 0, which

@@ -903,15 +903,22 @@ Clocking, test and spares
   section Test.
 - The spares are a uniform array of modules as in the four-bank block. There is no ECO kit and no spare
   flop, because the derivative carries the ECO's function.
-- The timing bars are those of the four-bank block at 75 MHz, and the layout is closed against the
-  75 MHz constraints alone.
-- Power at 75 MHz on the workload run at the typical corner is recorded beside the four-bank block's.
+- The timing bars are those of the four-bank block at each grade. The layout keeps the placement made
+  with the 75 MHz constraints and is closed against the 85 MHz constraints from the clock tree on, so
+  one database serves both grades (section 85 MHz grade). Placed with the 85 MHz constraints, the tree
+  builder gave a tree that drew 2.1 mW more at 85 MHz.
+- After the tree's balance the derivative reads its constraints again, so that the port budgets count
+  from the balanced tree's mean arrival, and a drive-1 cell at an SRAM clock pin is taken to drive 2.
+  Neither step changes the four-bank block.
+- Power at 85 MHz on the workload run at the typical corner has a goal of 83.4 mW, 2% over the
+  81.805 mW that the release 3.0 layout draws at that clock. Power at 75 MHz is recorded beside the
+  four-bank block's.
 
 RTL freeze of the derivative
 ----------------------------
 
 The derivative's RTL is frozen: rtl/ of commit ca12b18 with the ECO revision's patch (eco/rtl.patch) and
-``ELAND_TWO_BANKS`` defined. Routing and sign-off of its layouts called for no RTL change, and the rate
+``ELAND_TWO_BANKS`` defined. Routing and sign-off of its layouts at both grades called for no RTL change, and the rate
 shortfall on some seeds (section Rates) is left to the design as frozen. Its die area is
 2,530.92 x 1,697.28 um = 4,295,641 um2, derived above, and its locked limits hold it as a goal of
 4,250,000 to 4,340,000 um2.
