@@ -758,7 +758,10 @@ the arbiters' grant counts, the busier bank of the review case at seed 2 was idl
 (45 with only entries of E + 2 at its heads, 14 while a page cleared, 13 with no entry, 3 issuing the
 closing marker alone), and the busier bank changed from event to event. The banks keep the four-bank
 block's queue depth and run-ahead, and the derivative's RTL is frozen, so the bench keeps the default
-draws and these seeds stay listed as a known shortfall of the design against the ideal bound.
+draws and these seeds stay listed as a known shortfall of the design against the ideal bound. At 85 MHz
+the other ratio of ``clk`` to ``pclk`` moves the draws. Over the same seeds 1 of 180 judged rates fell
+3.5% short there (the unequal run's lane 0 case at seed 4, on the lane term), and the three seeds above
+passed.
 
 Update loop
 -----------

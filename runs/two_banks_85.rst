@@ -148,9 +148,21 @@ review, equal links              649 of 648      671 of 674
 review, short events             612 of 622      568 of 571
 ===============================  ==============  ==============
 
-Each entry is the measured rate of the bench's log and the bound that the run's own traffic sets. The
-85 MHz bench was not run over the 30 further seeds that showed the shortfall of 3 in 180 at 75 MHz
-(record Two-bank derivative), so that shortfall is not measured at 85 MHz.
+Each entry is the measured rate of the bench's log and the bound that the run's own traffic sets.
+
+The 85 MHz bench binary of sign-off's run was also run by hand over seeds 1 to 30 of the workload,
+unequal and review runs (``+seed=N +period_ns=11.765``), as the 75 MHz bench was for release 3.0. Of
+the 180 judged rates one fell more than 3% below its bound, and its run failed::
+
+    ERROR [65201289] unequal_links_lane0_double: 603 hits per kcycle, below the bound 625 (lane 0) by more than 3%
+
+That is the lane term, lane 0 with twice the hits of the others at four lookup cycles per hit, at seed 4
+(3.5% short). The next worst were 2.4% short. The three seeds that fell short at 75 MHz passed at 85 MHz
+(short events at seed 17, 602 of 608; the review's rate case at seed 2, 691 of 689; one link empty at
+seed 24, 649 of 649), since the other clock ratio moves the draws' timing. The shortfall is of the same
+kind as at 75 MHz, a design that idles where the ideal bound assumes none, and the derivative's RTL is
+frozen, so it stays listed and the bench and its tolerance are unchanged. The lane idle cycles of seed 4
+were not counted.
 
 Not checked here
 ----------------
