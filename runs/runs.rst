@@ -95,6 +95,12 @@ trial    detailed route    +0.246   0.000    +0.110   0         0      351,047  
 2ba5b0a  detailed route    +0.364   0.000    +0.124   0         0      353,434      two_banks_85.rst
 2ba5b0a  sign-off, 85 MHz  +0.518   0.000    +0.113   0         0      353,434      two_banks_85.rst
 2ba5b0a  sign-off, 75 MHz  +2.086   0.000    +0.113   0         0      353,434      two_banks_85.rst
+cb3abad  release, base 75  +1.802   0.000    +0.130   0         0      477,708      signoff_release.rst
+cb3abad  release, base 85  +0.234   0.000    +0.130   0         0      477,708      signoff_release.rst
+cb3abad  release, ECO 75   +1.802   0.000    +0.130   0         0      477,708      signoff_release.rst
+cb3abad  release, ECO 85   +0.234   0.000    +0.130   0         0      477,708      signoff_release.rst
+cb3abad  two banks 75      +2.086   0.000    +0.113   0         0      353,434      signoff_release.rst
+cb3abad  two banks 85      +0.518   0.000    +0.113   0         0      353,434      signoff_release.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO
@@ -128,3 +134,5 @@ same with the constraints read again after the tree's balance, and the release 3
 85 MHz constraints from the clock tree on, before the SRAM clock drivers were sized. The first trial's
 sign-off run was stopped before DRC and LVS. The sign-off rows of 2ba5b0a are the full runs of
 both derivative configurations on that build.
+The rows of cb3abad are the release 3.1 runs of all six configurations from a clean checkout
+(signoff_release.rst).

@@ -75,17 +75,35 @@ eland_prf_two_banks,bench_bank_updates_per_kcycle,1000
 eland_prf_two_banks,bench_hits_per_kcycle,643
 eland_prf_two_banks,bench_road_latency_cycles,11
 eland_prf_two_banks,bench_unequal_hits_per_kcycle,619
-eland_prf_two_banks,cell_area_um2,349725
+eland_prf_two_banks,cell_area_um2,353434
 eland_prf_two_banks,core_area_um2,4.20669e+06
 eland_prf_two_banks,die_area_um2,4.29568e+06
 eland_prf_two_banks,excepted_endpoints,1264
 eland_prf_two_banks,exceptions,16
-eland_prf_two_banks,hold_slack_ns,0.12386
+eland_prf_two_banks,hold_slack_ns,0.112557
 eland_prf_two_banks,max_delays_ns,53.333
 eland_prf_two_banks,multicycles,3
 eland_prf_two_banks,period_ns,13.333
-eland_prf_two_banks,power_mw,76.6106
-eland_prf_two_banks,setup_slack_ns,1.59344
+eland_prf_two_banks,power_mw,76.7503
+eland_prf_two_banks,setup_slack_ns,2.0857
 eland_prf_two_banks,synth_cells,19856
 eland_prf_two_banks,timed_endpoints,29838
-eland_prf_two_banks,wire_length_um,1.6536e+06
+eland_prf_two_banks,wire_length_um,1.66319e+06
+eland_prf_two_banks_85,bench_bank_updates_per_kcycle,1000
+eland_prf_two_banks_85,bench_hits_per_kcycle,664
+eland_prf_two_banks_85,bench_road_latency_cycles,11
+eland_prf_two_banks_85,bench_unequal_hits_per_kcycle,624
+eland_prf_two_banks_85,cell_area_um2,353434
+eland_prf_two_banks_85,core_area_um2,4.20669e+06
+eland_prf_two_banks_85,die_area_um2,4.29568e+06
+eland_prf_two_banks_85,excepted_endpoints,1264
+eland_prf_two_banks_85,exceptions,16
+eland_prf_two_banks_85,hold_slack_ns,0.112557
+eland_prf_two_banks_85,max_delays_ns,51.765
+eland_prf_two_banks_85,multicycles,3
+eland_prf_two_banks_85,period_ns,11.765
+eland_prf_two_banks_85,power_mw,81.9561
+eland_prf_two_banks_85,setup_slack_ns,0.517699
+eland_prf_two_banks_85,synth_cells,19856
+eland_prf_two_banks_85,timed_endpoints,29838
+eland_prf_two_banks_85,wire_length_um,1.66319e+06

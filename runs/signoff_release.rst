@@ -1,6 +1,100 @@
 Release runs
 ============
 
+Release 3.1
+-----------
+
+Commit cb3abad was cloned into an empty folder, with an empty ``build/`` and the locked limits beside
+it, and one command rebuilt the four-bank block, its ECO revision and the two-bank derivative from the
+RTL to GDS and judged all six configurations::
+
+  make signoff SIGNOFF_ARGS=--record
+
+It took 77 minutes (07:01 to 08:18 UTC), without other runs beside it. All 34 steps passed, and each
+sign-off run ended ``SIGNOFF PASS`` with its lock check passed::
+
+  eland_prf: SIGNOFF PASS eland_prf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  eland_prf_85: SIGNOFF PASS eland_prf_85: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  eland_prf_eco: SIGNOFF PASS eland_prf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  eland_prf_85_eco: SIGNOFF PASS eland_prf_85_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  eland_prf_two_banks: SIGNOFF PASS eland_prf_two_banks: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  eland_prf_two_banks_85: SIGNOFF PASS eland_prf_two_banks_85: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS two-bank derivative at 75 MHz: sign-off
+  PASS two-bank derivative at 85 MHz: sign-off
+  PASS two-bank derivative: layout and own checks
+  34 passed, 0 failed
+
+The derivative's goals passed at both grades, its outline at 4,295,680 um2 and at 85 MHz its power of
+81.956 mW against the goal of 83.4 mW. The run rewrote ``runs/signoff.csv``. The rows of the four 2.1
+configurations came out digit for digit as recorded before. The derivative's 75 MHz row changed in the
+figures that its new layout moved (setup +1.593 to +2.086 ns, hold +0.124 to +0.113 ns, power 76.61 to
+76.75 mW, cell area 349,725 to 353,434 um2, wire length 1.654 to 1.663 m), and its 85 MHz row is new. It
+differs from the 75 MHz row in the period, the longest max delay, setup (+0.518 ns), power (81.956 mW)
+and the bench's hit rates (664 and 624 per kcycle against 643 and 619). The derivative's global placement DEF is
+that of release 3.0, and its final DEF is that of the working build of commit 2ba5b0a (runs,
+record Two-bank derivative at 85 MHz). The own checks of the derivative passed: floorplan, clock
+(insertion 3.054 ns, skew 0.557 ns, clock-net slew 0.442 ns of 0.45 ns), cells by origin, SRAM input
+slew (0.074 ns at ss, 0.034 ns at ff), scan shift through the eight chains, the four-state check, the
+configuration checker, the equivalence of its placed netlist and the hand-off views, now with the
+85 MHz constraints, and the register map read back (``ID`` 0x454C_0201). The whole output is in
+``signoff_excerpts/make_signoff_release_3_1.txt``, and the derivative's picture in ``runs/`` was drawn by
+this run.
+
+Release bars
+~~~~~~~~~~~~
+
+In the same clone and on the same build, all six configurations were then judged with the release
+bars, by the same command (layouts and views stood, so only the sign-off runs and own checks ran)::
+
+  make signoff SIGNOFF_ARGS=--release
+
+It took 68 minutes (08:27 to 09:35 UTC), with only the comparison below beside it. All 34 steps passed, and each sign-off run ended
+``SIGNOFF PASS`` with its lock check and its record check passed, so every recorded figure was met
+again::
+
+  eland_prf: SIGNOFF PASS eland_prf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  eland_prf_85: SIGNOFF PASS eland_prf_85: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  eland_prf_eco: SIGNOFF PASS eland_prf_eco: 31 passed; not applicable: rebuilt, levels, faults
+  eland_prf_85_eco: SIGNOFF PASS eland_prf_85_eco: 31 passed; not applicable: rebuilt, levels, faults
+  eland_prf_two_banks: SIGNOFF PASS eland_prf_two_banks: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  eland_prf_two_banks_85: SIGNOFF PASS eland_prf_two_banks_85: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The derivative's two runs' whole outputs, with every note, are in
+``signoff_excerpts/eland_prf_two_banks_release_3_1.txt`` and
+``signoff_excerpts/eland_prf_two_banks_85_release_3_1.txt``, and the make output in
+``signoff_excerpts/make_signoff_release_bars_3_1.txt``. The 85 MHz run's notes are those of the 75 MHz
+run: its SRAMs are black boxes to DRC and LVS, DRC leaves out density, power leaves out glitches, and its
+two-cycle paths at constraints/func.sdc lines 109 and 110 and constraints/two_banks.sdc lines 6 and 7
+rest on the project's own checker (``make check_config_paths``), not on a proof.
+
+Four-bank block unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same clone, once the release-bars run had passed its layout steps, the four-bank build was
+compared with a build of commit 6c66c58, and the RTL with release 2.1's::
+
+  make compare_release RELEASE_BUILD=<build of 6c66c58>
+  PASS netlist synth/eland_prf.v
+  PASS netlist flow/results/sky130hd/eland_prf/base/6_final.v
+  PASS def die area: 1 the same
+  PASS def macro places: 8 the same
+  PASS def pin places: 311 the same
+  PASS def supply grid: 2 the same
+  PASS def clock nets: 2284 the same
+  PASS def every cell's place: 386857 the same
+  PASS def every net's wires: 40918 the same
+  PASS gds: differ: none same: 52 layers
+  10 passed, 0 failed
+
+  make check_release_rtl
+  PASS release rtl: rtl elaborates to the reference of 6c66c58
+  1 passed, 0 failed
+
+The four-bank layouts were made with the flow scripts of release 3.1, whose changes for the derivative
+(the constraints read again after the tree's balance, the SRAM clock drivers, the 85 MHz constraints
+from the clock tree on) are set for the derivative alone. The ECO revision's four sign-off figures and
+its cell-change and GDS layer checks came out as in release 2.1.
+
 Release 3.0
 -----------
 
