@@ -21,7 +21,8 @@
     "rtl/eland_reset_sync.sv",
     "rtl/eland_road_queue.sv",
     "rtl/eland_state_sram.sv",
-    "rtl/eland_sync.sv"
+    "rtl/eland_sync.sv",
+    "rtl/eland_sync_clear.sv"
   ],
   "inc": [],
   "clocks": [

@@ -49,9 +49,11 @@ module eland_apb_slave (
   // ACKNOWLEDGE SYNCHRONIZER
   // It follows the core reset and not the APB reset, so that after an APB
   // reset alone it still shows an acknowledge that the core has yet to drop.
-  eland_sync u_acknowledge_sync (
+  // It is cleared on pclk from core_running, because an asynchronous clear
+  // would reach the answer flops at any phase of pclk.
+  eland_sync_clear u_acknowledge_sync (
     .clk      (pclk),
-    .rst_n    (core_reset_view_n),
+    .clear    (~core_running),
     .async_in (acknowledge),
     .sync_out (acknowledge_sync)
   );

@@ -32,6 +32,13 @@ module eland_event_control
     return distance[7] ? b : a;
   endfunction
 
+  // Tag a is older than b when (a - b) mod 256 lies in 128..255.
+  function automatic logic [7:0] older_tag(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] distance;
+    distance = a - b;
+    return distance[7] ? a : b;
+  endfunction
+
   logic       discard_held;     // discard was also set in the previous cycle
   logic       stop_armed;       // enable fell one cycle ago
   logic       drained_held;
@@ -61,38 +68,27 @@ module eland_event_control
   end
 
   // STOP TAG
-  // Newest link tag over the lanes that accepted a word, else the event
-  // before lane 0's current one.
+  // A lane's newest counted tag is never behind the event before its current one, and no word lies
+  // more than 127 events ahead of the oldest lane, so each newest tag is measured from the event
+  // before the oldest current one and the largest distance gives Z. A pairwise compare of tags can
+  // fail here, because two lanes' newest tags may lie 128 apart. With no word counted, Z is the event
+  // before the oldest current one.
   always_comb begin
-    logic [7:0] newest_low;
-    logic [7:0] newest_high;
-    logic       valid_low;
-    logic       valid_high;
-    logic [7:0] newest;
-    if (link_started[0] && link_started[1]) begin
-      newest_low = newer_tag(link_tag[0], link_tag[1]);
-    end else if (link_started[1]) begin
-      newest_low = link_tag[1];
-    end else begin
-      newest_low = link_tag[0];
+    logic [7:0] oldest_low;
+    logic [7:0] oldest_high;
+    logic [7:0] stop_base;
+    logic [3:0][7:0] distance;
+    logic [7:0] farthest_low;
+    logic [7:0] farthest_high;
+    oldest_low = older_tag(current_tag[0], current_tag[1]);
+    oldest_high = older_tag(current_tag[2], current_tag[3]);
+    stop_base = older_tag(oldest_low, oldest_high) - 8'd1;
+    for (int lane = 0; lane < 4; lane++) begin
+      distance[lane] = link_started[lane] ? link_tag[lane] - stop_base : 8'd0;
     end
-    if (link_started[2] && link_started[3]) begin
-      newest_high = newer_tag(link_tag[2], link_tag[3]);
-    end else if (link_started[3]) begin
-      newest_high = link_tag[3];
-    end else begin
-      newest_high = link_tag[2];
-    end
-    valid_low = link_started[0] | link_started[1];
-    valid_high = link_started[2] | link_started[3];
-    if (valid_low && valid_high) begin
-      newest = newer_tag(newest_low, newest_high);
-    end else if (valid_high) begin
-      newest = newest_high;
-    end else begin
-      newest = newest_low;
-    end
-    stop_tag_next = (valid_low | valid_high) ? newest : current_tag[0] - 8'd1;
+    farthest_low = (distance[0] > distance[1]) ? distance[0] : distance[1];
+    farthest_high = (distance[2] > distance[3]) ? distance[2] : distance[3];
+    stop_tag_next = stop_base + ((farthest_low > farthest_high) ? farthest_low : farthest_high);
   end
 
   // STATE

@@ -1,4 +1,4 @@
-// Hit link input register, newest accepted event and link ready.
+// Hit link input register, newest counted event and link ready.
 module eland_hit_link
   import eland_pkg::*;
 #(
@@ -14,10 +14,14 @@ module eland_hit_link
   input  logic                         start,
   input  logic                         run,
   input  logic                         stop,
+  input  logic [7:0]                   start_tag,
   input  logic [7:0]                   stop_tag,
   input  logic [7:0]                   current_tag,
   input  logic [$clog2(HIT_FIFO_DEPTH):0] fifo_count,
   input  logic                         fifo_pop,
+  input  logic                         head_taken,       // the lookup takes the FIFO's head word
+  input  logic [7:0]                   head_tag,
+  input  logic                         head_end,
   output logic                         link_valid,
   output hit_word_t                    link_word,
   output logic                         link_started,
@@ -31,11 +35,18 @@ module eland_hit_link
   logic                   accept;
   logic                   incoming_malformed;
   logic                   incoming_counts;
-  logic [7:0]             newest_distance;
-  logic                   incoming_newer;
-  logic                   take_tag;
   logic                   link_any;
   logic                   newest_end;
+  logic [COUNT_BITS-1:0]  held_count;       // words taken before the start, still ahead in the FIFO
+  logic                   head_held;
+  logic [7:0]             base_tag;
+  logic                   base_end;
+  logic [7:0]             held_distance;
+  logic                   take_held;
+  logic [7:0]             middle_tag;
+  logic                   middle_end;
+  logic [7:0]             incoming_distance;
+  logic                   take_incoming;
   logic                   word_clock;
   logic [7:0]             stored_stop_distance;
   logic                   stored_closes;
@@ -51,10 +62,10 @@ module eland_hit_link
   assign incoming = hit_word_t'(hit_data);
   assign accept = hit_valid && hit_ready;
 
-  // A malformed hit's tag is never looked at, so it does not count as accepted
-  // for the stop event.
+  // A malformed hit's tag is never looked at, and a word taken while discarding is judged when the
+  // lookup takes it, so neither counts here.
   assign incoming_malformed = !incoming.end_of_event && ((incoming.reserved != '0) || (incoming.layer[2:1] != LANE[1:0]));
-  assign incoming_counts = accept && !incoming_malformed;
+  assign incoming_counts = accept && !incoming_malformed && !discard;
 
   // LINK REGISTER
   eland_clock_gate u_word_gate (
@@ -76,31 +87,47 @@ module eland_hit_link
     end
   end
 
-  // NEWEST ACCEPTED WORD
-  // Words are ordered by tag and then by the end-of-event flag, so a stale
-  // word never moves the newest tag back.
-  assign newest_distance = incoming.tag - link_tag;
-  assign incoming_newer = !link_any || ((newest_distance != '0) && !newest_distance[7]) || ((newest_distance == '0) && (incoming.end_of_event || !newest_end));
-  assign take_tag = incoming_counts && incoming_newer;
+  // HELD WORDS
+  // Words taken after a lane's first end-of-event word wait in the FIFO for the start. The start tag
+  // decides which of them count, so each is judged when the lookup takes it from the FIFO.
+  assign head_held = held_count != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_count <= '0;
+    end else if (start) begin
+      held_count <= fifo_count + COUNT_BITS'(link_valid);
+    end else if (head_held && fifo_pop) begin
+      held_count <= held_count - COUNT_BITS'(1);
+    end
+  end
+
+  // NEWEST COUNTED WORD
+  // The newest word is kept with the event that follows it, link_tag plus newest_end, and a word counts
+  // as newer when it is not behind that event, which is the lookup's own rule. The start sets the event
+  // to the start tag. A held word comes before a word taken in the same cycle.
+  assign base_tag = start ? start_tag - 8'd1 : link_tag;
+  assign base_end = start || newest_end;
+  assign held_distance = head_tag - (base_tag + 8'(base_end));
+  assign take_held = head_held && head_taken && !held_distance[7];
+  assign middle_tag = take_held ? head_tag : base_tag;
+  assign middle_end = take_held ? head_end : base_end;
+  assign incoming_distance = incoming.tag - (middle_tag + 8'(middle_end));
+  assign take_incoming = incoming_counts && !incoming_distance[7];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_tag <= '0;
       newest_end <= 1'b0;
-    end else if (take_tag) begin
-      link_tag <= incoming.tag;
-      newest_end <= incoming.end_of_event;
-    end
-  end
-
-  // STARTED
-  // Words held in the FIFO across a start or a stop still belong to the newest event, so the flag and the
-  // newest tag are never cleared but by reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       link_any <= 1'b0;
     end else begin
-      link_any <= link_any || incoming_counts;
+      if (start || take_held || take_incoming) begin
+        link_tag <= take_incoming ? incoming.tag : middle_tag;
+        newest_end <= take_incoming ? incoming.end_of_event : middle_end;
+      end
+      if (take_held || take_incoming) begin
+        link_any <= 1'b1;
+      end
     end
   end
 
@@ -112,8 +139,8 @@ module eland_hit_link
   // more word can be taken behind the closing word. A word of a later event waits in the FIFO.
   assign stored_stop_distance = link_tag - stop_tag;
   assign stored_closes = link_any && (((stored_stop_distance != '0) && !stored_stop_distance[7]) || ((stored_stop_distance == '0) && newest_end));
-  // A lane whose lookup is already past the stop event needs no more words, which happens when its
-  // newest words were dropped behind the start tag.
+  // A lane whose lookup is already past the stop event needs no more words, which happens when it has
+  // counted no word since the start, or counts a held word of a later event only as the lookup takes it.
   assign current_stop_distance = current_tag - stop_tag;
   assign current_past_stop = (current_stop_distance != '0) && !current_stop_distance[7];
   assign closing = stop && (link_closed || stored_closes || current_past_stop);

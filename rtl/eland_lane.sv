@@ -60,6 +60,7 @@ module eland_lane
   logic [FIFO_COUNT_BITS-1:0]    fifo_count;
   logic                          pop;
   logic                          finished;
+  logic                          head_taken;
   logic                          lookup_read;
   logic [8:0]                    lookup_address;
   logic                          issue_valid;
@@ -107,10 +108,14 @@ module eland_lane
     .start          (start),
     .run            (run),
     .stop           (stop),
+    .start_tag      (start_tag),
     .stop_tag       (stop_tag),
     .current_tag    (current_tag),
     .fifo_count     (fifo_count),
     .fifo_pop       (pop),
+    .head_taken     (head_taken),
+    .head_tag       (head_tag),
+    .head_end       (head_end_of_event),
     .link_valid     (link_valid),
     .link_word      (link_word),
     .link_started   (link_started),
@@ -167,6 +172,7 @@ module eland_lane
     .next_tag           (next_tag),
     .current_tag        (current_tag),
     .finished           (finished),
+    .head_taken         (head_taken),
     .error_ahead        (error_ahead),
     .error_behind       (error_behind),
     .error_malformed    (error_malformed),

@@ -26,6 +26,7 @@ module eland_lookup
   output logic [7:0]                      next_tag,
   output logic [7:0]                      current_tag,
   output logic                            finished,
+  output logic                            head_taken,
   output logic                            error_ahead,
   output logic                            error_behind,
   output logic                            error_malformed,
@@ -117,6 +118,7 @@ module eland_lookup
   assign lone_end = port_free && room && head_current && head_end_of_event;
   assign implied_end = port_free && room && head_ahead;
   assign discard_word = discard && !start && !found_end && head_valid;
+  assign head_taken = head_current || head_ahead;
   assign close_event = ride_end || lone_end || implied_end;
 
   assign pop = drop_bad || drop_behind || ride_end || begin_hit || lone_end || discard_word;
