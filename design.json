@@ -71,7 +71,8 @@
       "+test=control",
       "+test=errors",
       "+test=review",
-      "+test=backpressure +seed=3"
+      "+test=backpressure +seed=3",
+      "+test=stop_tag"
     ],
     "timescale": "1ns/1ps"
   },
