@@ -58,13 +58,13 @@ The release RTL failed the same five cases on the ECO revision's bench and RTL a
 derivative, in the simulator and in Verilator. On the mended RTL the run passes on all three, over seeds
 1 to 8, with the configuration checker bound in and silent. One run takes under a second in either
 simulator (12,640 cycles at four banks, 12,985 at two), and a single case about 0.6 s with the build.
-Sign-off's design and bench checks pass for ``eland_prf`` and ``eland_prf_85`` with the run added, and
-``make check_config_paths`` passes with it.
+It also passes on the four-bank netlist that synthesis gives for a90bdb3, from unknown state and from
+three random starts. Sign-off's design and bench checks pass for ``eland_prf`` and ``eland_prf_85`` with
+the run added, and ``make check_config_paths`` passes with it.
 
 Left open
 ---------
 
 The descriptions of the ECO revision and the derivative hold twelve runs, the most that sign-off's
 bench takes (``13 runs (at most 12)`` in its design check), so the run is not listed there yet. Until it
-is, it runs on those revisions only by hand. Mutants, coverage and gate-level runs were not repeated
-with the new run.
+is, it runs on those revisions only by hand. Mutants, coverage and the routed netlist were not run with the new run.
