@@ -67,4 +67,5 @@ Left open
 
 The descriptions of the ECO revision and the derivative hold twelve runs, the most that sign-off's
 bench takes (``13 runs (at most 12)`` in its design check), so the run is not listed there yet. Until it
-is, it runs on those revisions only by hand. Mutants, coverage and the routed netlist were not run with the new run.
+is, it runs on those revisions only by hand. Mutants, coverage and the routed netlist were not run with
+the new run.
