@@ -872,3 +872,4 @@ include eco/compare.mk
 include tb/frozen_compare.mk
 include tb/bank_compare.mk
 include tb/rate_bound.mk
+include flow/reset_crossings.mk
