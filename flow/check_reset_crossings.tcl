@@ -46,13 +46,16 @@ result [expr {!$loaded}] "design" [expr {$loaded ? $message : "[file tail $netli
 if {$loaded} finish
 
 # CELL ARCS
-# Every cell must have a library view, and every arc a role that the walk knows.
+# Every cell must have a library view, and every arc a role that the walk knows. Cells without pins
+# (taps in a placed netlist) need none.
 set unlinked {}
 set unknown_roles {}
 foreach inst [get_cells *] {
   set cell [$inst liberty_cell]
   if {$cell eq "NULL"} {
-    lappend unlinked [get_full_name $inst]
+    set iterator [$inst pin_iterator]
+    if {[$iterator has_next]} { lappend unlinked [get_full_name $inst] }
+    $iterator finish
     continue
   }
   set name [$cell name]
