@@ -447,9 +447,10 @@ CI_CHECKS := check_floorplan check_floorplan_selftest check_place_selftest check
 	check_scan_shift check_scan_shift_selftest check_four_state check_four_state_selftest \
 	eco_source eco_compare eco_compare_selftest frozen_compare frozen_compare_selftest check_config_paths \
 	check_release_rtl check_release_rtl_selftest compare_bank_counts compare_bank_counts_selftest \
-	check_rate_bound_selftest
+	check_rate_bound_selftest check_reset_crossings check_reset_crossings_selftest check_reset_crossings_eco
 CI_TWO_BANKS_CHECKS := two_banks_check_floorplan two_banks_check_equivalence two_banks_check_scan_shift \
-	two_banks_check_four_state two_banks_check_config_paths two_banks_frozen_compare two_banks_frozen_compare_selftest
+	two_banks_check_four_state two_banks_check_config_paths two_banks_frozen_compare two_banks_frozen_compare_selftest \
+	two_banks_check_reset_crossings
 
 # $(call ci_function,configurations): sign-off's function checks of each, one after another, on 4 cores
 ci_function = for name in $(1); do \

@@ -337,6 +337,28 @@ on the second pclk edge after ``rst_n`` falls, at most 80 ns into the reset, so 
 when the core takes its first sample, with or without the flag. A fault in the flag shows at the ports only
 for a core reset shorter than about 53 ns during an access, which the testbench never applies.
 
+Reset crossings
+---------------
+
+Each reset port reaches the other clock domain at a few pins only, so that the state flops of that side
+see the reset as one level sampled on their own clock.
+
+=======  ======  ======================================================================================
+reset    domain  pins that it may reach
+=======  ======  ======================================================================================
+rst_n    pclk    every pin of the flops of ``u_apb.u_core_reset_view``, D of ``u_apb.core_running``, and D
+                 of the first stage of ``u_apb.u_acknowledge_sync``, which samples the core's acknowledge
+presetn  clk     D of the first stage of ``u_registers.u_request_sync``, which samples the APB request
+=======  ======  ======================================================================================
+
+The acknowledge synchronizer is therefore cleared on pclk while ``core_running`` is low. Cleared
+asynchronously by the copy of ``rst_n``, it would reach the request flop, ``apb_pready``, ``apb_pslverr``
+and the read data clock gate by separate paths, and a core reset falling just before a completing pclk
+edge could leave them disagreeing. ``make check_reset_crossings`` walks the synthesized netlist from each
+reset port through logic and through every flop that the reset clears, and fails on any other pin of
+the other domain that it reaches: data, scan and enable pins, clock gate enables, and asynchronous set
+and clear pins.
+
 Test
 ====
 
