@@ -44,3 +44,47 @@ check_rate_bound_selftest: eco_source
 	elif [ $$status -eq 0 ]; then verdict 1 "mutant: the rate check failed but left exit status 0"; \
 	else verdict 0 "mutant: rate below its bound in $$missed($$seconds s)"; fi; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# RATE WINDOWS
+# The unequal windows run judges windows of 6,000 cycles of unequal links, each on an index of its
+# own, against the two-bank bound. The derivative at both grades and the four-bank block run it over
+# five seeds. It stands in no design description, because the derivative falls short of the bound
+# there, which would fail the sign-off bench and its mutants.
+RATE_WINDOWS := build/rate_windows
+RATE_WINDOWS_SEEDS := 1 2 3 4 5
+RATE_WINDOWS_BENCH = $(call bench_list,design.json,files)
+RATE_WINDOWS_PERIOD_85 = $(shell python3 -c 'import json; print(*(clock["period_ns"] for clock in json.load(open("design_two_banks_85.json"))["clocks"] if clock["port"] == "clk"))')
+
+.PHONY: check_rate_windows
+
+check_rate_windows: SIM_TIMEOUT_S := 300
+
+# $(call windows_run,label,sources with the bench last,work folder,plusargs): one run of the unequal
+# windows, with its window notes printed; every case must have judged its window.
+windows_run = rm -rf $(3); start=$$(date +%s); \
+	$(call simulate,$(2),eland_tb,$(3),+test=unequal_windows $(4)); \
+	status=$$?; seconds=$$(($$(date +%s) - start)); log=$(3)/simulation.log; [ -f $$log ] || : > $$log; \
+	sed -n "s/^note: \(.* window .*\)/note: $(1) \1/p" $$log; \
+	bench=$$(grep -m1 -oE "^BENCH (PASS|FAIL)" $$log); \
+	cases=$$(grep -cE "^CASE unequal_windows_[0-9]+ (PASS|FAIL)" $$log); \
+	windows=$$(grep -cE "^note: unequal_windows_[0-9]+ window [0-9]+ \([0-9]+ cycles\): " $$log); \
+	worst=$$(sed -n 's/^note: unequal_windows_.*, \(-\{0,1\}[0-9.]*\)% below$$/\1/p' $$log | sort -g | tail -1); \
+	case $$worst in -*) worst="$${worst\#-}% above";; *) worst="$$worst% below";; esac; \
+	if [ $$status -eq 124 ]; then verdict 1 "$(1): timed out after $(SIM_TIMEOUT_S) s"; \
+	elif [ -z "$$bench" ]; then verdict 1 "$(1): no bench result, exit status $$status, see $$log"; \
+	elif [ $$cases -lt 4 ] || [ $$windows -ne $$cases ]; then \
+		verdict 1 "$(1): $$windows windows judged in $$cases cases, $$bench, see $$log"; \
+	elif [ "$$bench" != "BENCH PASS" ] || [ $$status -ne 0 ]; then \
+		verdict 1 "$(1): $$bench, worst of $$windows windows $$worst its bound, see $$log"; \
+	else verdict 0 "$(1): worst of $$windows windows $$worst its bound, in $$seconds s"; fi
+
+check_rate_windows: eco_source
+	@passed=0; failed=0; $(verdict_function); period_85="$(RATE_WINDOWS_PERIOD_85)"; \
+	[ -n "$$period_85" ]; verdict $$? "85 MHz grade: clk period $${period_85:-not found} ns in design_two_banks_85.json"; \
+	for seed in $(RATE_WINDOWS_SEEDS); do \
+		$(call windows_run,two_banks 75 MHz seed $$seed,+define+ELAND_TWO_BANKS $(ECO_RTL) $(addprefix $(ECO_SOURCE)/,$(RATE_WINDOWS_BENCH)),$(RATE_WINDOWS)/two_banks_75/$$seed,+seed=$$seed); done; \
+	for seed in $(RATE_WINDOWS_SEEDS); do \
+		$(call windows_run,two_banks 85 MHz seed $$seed,+define+ELAND_TWO_BANKS $(ECO_RTL) $(addprefix $(ECO_SOURCE)/,$(RATE_WINDOWS_BENCH)),$(RATE_WINDOWS)/two_banks_85/$$seed,+seed=$$seed +period_ns=$$period_85); done; \
+	for seed in $(RATE_WINDOWS_SEEDS); do \
+		$(call windows_run,four_banks 75 MHz seed $$seed,$(RTL) $(RATE_WINDOWS_BENCH),$(RATE_WINDOWS)/four_banks_75/$$seed,+seed=$$seed); done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
