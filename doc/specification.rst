@@ -763,6 +763,18 @@ the other ratio of ``clk`` to ``pclk`` moves the draws. Over the same seeds 1 of
 3.5% short there (the unequal run's lane 0 case at seed 4, on the lane term), and the three seeds above
 passed.
 
+The unequal windows run (``+test=unequal_windows``) judges the bound window by window on unequal links.
+Lane 0 carries 16 hits per event and every other lane 8, with THRESHOLD 6, no dead layer, links that
+never idle and ``road_ready`` always high. The index has four superstrips per layer, and each entry is
+valid with probability 2.9/8, cares for no fine bit and takes the bank of its position's parity, so a hit
+gives about 2.9 updates shared equally by the two banks. Eight windows of 6,000 cycles are taken, each
+after 1,000 cycles of running on an index drawn afresh. Over seeds 1 to 5 the derivative fell more than
+3% short in 4 of 40 windows at each grade, by up to 3.9% (seed 1, window 4, with 600.5 hits per kcycle
+against a lane term of 624.7 and a bank term of 638.2). The shortfall is largest where the two terms lie
+close together, so that lane 0 and the busier bank both have to run without a gap. The four-bank block
+met every window. The run is not in the design descriptions, because it fails the derivative, and
+``make check_rate_windows`` runs it on the derivative at both grades and on the four-bank block.
+
 Update loop
 -----------
 
