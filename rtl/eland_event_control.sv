@@ -8,8 +8,7 @@ module eland_event_control
   input  logic                       enable,
   input  logic [3:0]                 found_end,
   input  logic [3:0][7:0]            next_tag,
-  input  logic [3:0]                 link_started,
-  input  logic [3:0][7:0]            link_tag,
+  input  logic [3:0][7:0]            link_distance,
   input  logic [3:0][7:0]            current_tag,
   input  logic [3:0]                 lane_stopped,
   input  logic [3:0]                 lane_idle,
@@ -21,6 +20,7 @@ module eland_event_control
   output logic                       stop,
   output logic [7:0]                 start_tag,
   output logic [7:0]                 stop_tag,
+  output logic [7:0]                 stop_base,
   output logic                       started,
   output logic                       drained
 );
@@ -69,26 +69,29 @@ module eland_event_control
 
   // STOP TAG
   // A lane's newest counted tag is never behind the event before its current one, and no word lies
-  // more than 127 events ahead of the oldest lane, so each newest tag is measured from the event
-  // before the oldest current one and the largest distance gives Z. A pairwise compare of tags can
-  // fail here, because two lanes' newest tags may lie 128 apart. With no word counted, Z is the event
-  // before the oldest current one.
+  // more than 127 events ahead of the oldest lane, so each lane gives its newest tag as a distance
+  // from the stop base, the event before the oldest current one, and the largest distance gives Z.
+  // A pairwise compare of tags can fail here, because two lanes' newest tags may lie 128 apart. The
+  // base is registered, and the lanes register their distances from it, so the sum takes the base
+  // of the cycle before. A base one cycle old only adds one to every distance.
+  logic [7:0] measured_base;    // the base that the lanes' distances count from
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_base <= '0;
+      measured_base <= '0;
+    end else begin
+      stop_base <= older_tag(older_tag(current_tag[0], current_tag[1]), older_tag(current_tag[2], current_tag[3])) - 8'd1;
+      measured_base <= stop_base;
+    end
+  end
+
   always_comb begin
-    logic [7:0] oldest_low;
-    logic [7:0] oldest_high;
-    logic [7:0] stop_base;
-    logic [3:0][7:0] distance;
     logic [7:0] farthest_low;
     logic [7:0] farthest_high;
-    oldest_low = older_tag(current_tag[0], current_tag[1]);
-    oldest_high = older_tag(current_tag[2], current_tag[3]);
-    stop_base = older_tag(oldest_low, oldest_high) - 8'd1;
-    for (int lane = 0; lane < 4; lane++) begin
-      distance[lane] = link_started[lane] ? link_tag[lane] - stop_base : 8'd0;
-    end
-    farthest_low = (distance[0] > distance[1]) ? distance[0] : distance[1];
-    farthest_high = (distance[2] > distance[3]) ? distance[2] : distance[3];
-    stop_tag_next = stop_base + ((farthest_low > farthest_high) ? farthest_low : farthest_high);
+    farthest_low = (link_distance[0] > link_distance[1]) ? link_distance[0] : link_distance[1];
+    farthest_high = (link_distance[2] > link_distance[3]) ? link_distance[2] : link_distance[3];
+    stop_tag_next = measured_base + ((farthest_low > farthest_high) ? farthest_low : farthest_high);
   end
 
   // STATE

@@ -16,6 +16,7 @@ module eland_hit_link
   input  logic                         stop,
   input  logic [7:0]                   start_tag,
   input  logic [7:0]                   stop_tag,
+  input  logic [7:0]                   stop_base,
   input  logic [7:0]                   current_tag,
   input  logic [$clog2(HIT_FIFO_DEPTH):0] fifo_count,
   input  logic                         fifo_pop,
@@ -24,8 +25,7 @@ module eland_hit_link
   input  logic                         head_end,
   output logic                         link_valid,
   output hit_word_t                    link_word,
-  output logic                         link_started,
-  output logic [7:0]                   link_tag,
+  output logic [7:0]                   link_distance,
   output logic                         link_closed
 );
 
@@ -35,6 +35,7 @@ module eland_hit_link
   logic                   accept;
   logic                   incoming_malformed;
   logic                   incoming_counts;
+  logic [7:0]             link_tag;
   logic                   link_any;
   logic                   newest_end;
   logic [COUNT_BITS-1:0]  held_count;       // words taken before the start, still ahead in the FIFO
@@ -47,6 +48,11 @@ module eland_hit_link
   logic                   middle_end;
   logic [7:0]             incoming_distance;
   logic                   take_incoming;
+  logic [7:0]             next_tag;
+  logic                   next_end;
+  logic                   next_any;
+  logic [7:0]             incoming_base_distance;
+  logic [7:0]             middle_base_distance;
   logic                   word_clock;
   logic [7:0]             stored_stop_distance;
   logic                   stored_closes;
@@ -114,6 +120,9 @@ module eland_hit_link
   assign middle_end = take_held ? head_end : base_end;
   assign incoming_distance = incoming.tag - (middle_tag + 8'(middle_end));
   assign take_incoming = incoming_counts && !incoming_distance[7];
+  assign next_tag = take_incoming ? incoming.tag : middle_tag;
+  assign next_end = take_incoming ? incoming.end_of_event : middle_end;
+  assign next_any = link_any || take_held || take_incoming;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,16 +131,28 @@ module eland_hit_link
       link_any <= 1'b0;
     end else begin
       if (start || take_held || take_incoming) begin
-        link_tag <= take_incoming ? incoming.tag : middle_tag;
-        newest_end <= take_incoming ? incoming.end_of_event : middle_end;
+        link_tag <= next_tag;
+        newest_end <= next_end;
       end
-      if (take_held || take_incoming) begin
-        link_any <= 1'b1;
-      end
+      link_any <= next_any;
     end
   end
 
-  assign link_started = link_any;
+  // DISTANCE TO THE STOP BASE
+  // The event control takes the stop tag from these distances. Each is registered with the newest
+  // tag, from its next value, to keep the lanes' long wires and the subtraction out of the stop
+  // tag's cycle. Both candidates are measured at once, to keep the link's input path short. A lane
+  // that has counted no word gives 0.
+  assign incoming_base_distance = incoming.tag - stop_base;
+  assign middle_base_distance = middle_tag - stop_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_distance <= '0;
+    end else begin
+      link_distance <= !next_any ? 8'd0 : take_incoming ? incoming_base_distance : middle_base_distance;
+    end
+  end
 
   // LINK CLOSING AT THE STOP EVENT
   // The link closes once it has taken the end-of-event word of the stop event or any word of a later

@@ -21,8 +21,8 @@ module eland_lane
   input  logic [7:0]                         stop_tag,
   output logic                               found_end,
   output logic [7:0]                         next_tag,
-  output logic                               link_started,
-  output logic [7:0]                         link_tag,
+  input  logic [7:0]                         stop_base,
+  output logic [7:0]                         link_distance,
   output logic [7:0]                         current_tag,
   output logic                               stopped,
   output logic                               idle,
@@ -110,6 +110,7 @@ module eland_lane
     .stop           (stop),
     .start_tag      (start_tag),
     .stop_tag       (stop_tag),
+    .stop_base      (stop_base),
     .current_tag    (current_tag),
     .fifo_count     (fifo_count),
     .fifo_pop       (pop),
@@ -118,8 +119,7 @@ module eland_lane
     .head_end       (head_end_of_event),
     .link_valid     (link_valid),
     .link_word      (link_word),
-    .link_started   (link_started),
-    .link_tag       (link_tag),
+    .link_distance  (link_distance),
     .link_closed    (link_closed)
   );
 

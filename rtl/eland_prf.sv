@@ -91,8 +91,8 @@ module eland_prf
   logic [LANE_COUNT-1:0][BANK_COUNT-1:0]             lane_credit_return;
   logic [LANE_COUNT-1:0]                             found_end;
   logic [LANE_COUNT-1:0][7:0]                        next_tag;
-  logic [LANE_COUNT-1:0]                             link_started;
-  logic [LANE_COUNT-1:0][7:0]                        link_tag;
+  logic [7:0]                                        stop_base;
+  logic [LANE_COUNT-1:0][7:0]                        link_distance;
   logic [LANE_COUNT-1:0][7:0]                        current_tag;
   logic [LANE_COUNT-1:0]                             lane_stopped;
   logic [LANE_COUNT-1:0]                             lane_idle;
@@ -137,8 +137,8 @@ module eland_prf
       .stop_tag         (stop_tag),
       .found_end        (found_end[lane]),
       .next_tag         (next_tag[lane]),
-      .link_started     (link_started[lane]),
-      .link_tag         (link_tag[lane]),
+      .stop_base        (stop_base),
+      .link_distance    (link_distance[lane]),
       .current_tag      (current_tag[lane]),
       .stopped          (lane_stopped[lane]),
       .idle             (lane_idle[lane]),
@@ -206,27 +206,27 @@ module eland_prf
 
   // EVENT CONTROL
   eland_event_control u_event_control (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .enable       (enable),
-    .found_end    (found_end),
-    .next_tag     (next_tag),
-    .link_started (link_started),
-    .link_tag     (link_tag),
-    .current_tag  (current_tag),
-    .lane_stopped (lane_stopped),
-    .lane_idle    (lane_idle),
-    .bank_idle    (bank_idle),
-    .merge_idle   (merge_idle),
-    .discard      (discard),
-    .start        (start),
-    .run          (run),
-    .stop         (stop),
-    .start_tag    (start_tag),
-    .stop_tag     (stop_tag),
-    .started      (started),
-    .drained      (drained)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .enable        (enable),
+    .found_end     (found_end),
+    .next_tag      (next_tag),
+    .link_distance (link_distance),
+    .current_tag   (current_tag),
+    .lane_stopped  (lane_stopped),
+    .lane_idle     (lane_idle),
+    .bank_idle     (bank_idle),
+    .merge_idle    (merge_idle),
+    .discard       (discard),
+    .start         (start),
+    .run           (run),
+    .stop          (stop),
+    .start_tag     (start_tag),
+    .stop_tag      (stop_tag),
+    .stop_base     (stop_base),
+    .started       (started),
+    .drained       (drained)
   );
 
   // APB CROSSING
