@@ -68,11 +68,10 @@
       "+test=backpressure",
       "+test=resets",
       "+test=reset_random",
-      "+test=control",
+      "+test=control_stop_tag",
       "+test=errors",
       "+test=review",
-      "+test=backpressure +seed=3",
-      "+test=stop_tag"
+      "+test=backpressure +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
