@@ -612,11 +612,16 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_ARGS ?=
 # Both grades of a layout are signed off side by side, on 7 cores each.
 SIGNOFF_CORES ?= 7
-SIGNOFF_CHECKS_base := check_floorplan check_clock cell_origins check_sram_slew check_scan_shift check_four_state check_config_paths handoff
+SIGNOFF_CHECKS_base := check_floorplan check_clock cell_origins check_sram_slew check_scan_shift check_four_state check_config_paths \
+	check_reset_crossings handoff
 SIGNOFF_CHECKS_eco := check_eco_changes compare_gds_layers check_equivalence_eco check_clock_eco check_sram_slew_eco check_scan_shift_eco \
-	check_four_state_eco handoff_eco
+	check_four_state_eco check_reset_crossings_eco handoff_eco
 SIGNOFF_CHECKS_two_banks := two_banks_check_floorplan two_banks_check_clock two_banks_cell_origins two_banks_check_sram_slew \
-	two_banks_check_scan_shift two_banks_check_four_state two_banks_check_config_paths two_banks_check_equivalence two_banks_handoff
+	two_banks_check_scan_shift two_banks_check_four_state two_banks_check_config_paths two_banks_check_equivalence \
+	two_banks_check_reset_crossings two_banks_handoff
+# Own checks of a target that is missed and listed in tb/pending, each with its row's key. They run and
+# print, and do not fail the run while listed; one that passes must have its row removed.
+SIGNOFF_OPEN_CHECKS := check_rate_windows:two_banks_rate_windows
 TWO_BANKS_FINAL_NETLIST := build/two_banks/flow/results/sky130hd/eland_prf/base/6_final.v
 signoff: export SIGNOFF_CHECKS_base := $(SIGNOFF_CHECKS_base)
 signoff: export SIGNOFF_CHECKS_eco := $(SIGNOFF_CHECKS_eco)
@@ -660,9 +665,16 @@ signoff:
 	for grade in 75 85; do \
 		if eval "[ \$$failed_two_banks_$$grade -eq 0 ]"; then echo "PASS two-bank derivative at $$grade MHz: sign-off"; \
 		else echo "FAIL two-bank derivative at $$grade MHz: sign-off, see the lines above"; fi; done; \
-	if [ $$failed_two_banks -eq 0 ]; then echo "PASS two-bank derivative: layout and own checks"; \
-	else echo "FAIL two-bank derivative: layout or own checks, see the lines above"; fi; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	open=0; for entry in $(SIGNOFF_OPEN_CHECKS); do target=$${entry%%:*}; key=$${entry#*:}; \
+		$(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL) " $(SIGNOFF_LOGS)/$$target.log | sed "s/^/$$target: /"; \
+		if ! grep -q "^$$key " tb/pending; then report $$target $$status two_banks; \
+		elif [ $$status -ne 0 ]; then echo "OPEN $$target: missed, listed in tb/pending as $$key"; open=$$((open + 1)); \
+		else echo "FAIL $$target: passes, so its row $$key must leave tb/pending"; failed=$$((failed + 1)); failed_two_banks=1; fi; done; \
+	if [ $$failed_two_banks -ne 0 ]; then echo "FAIL two-bank derivative: layout or own checks, see the lines above"; \
+	elif [ $$open -ne 0 ]; then echo "OPEN two-bank derivative: layout and own checks pass but for the $$open listed in tb/pending"; \
+	else echo "PASS two-bank derivative: layout and own checks"; fi; \
+	echo "$$passed passed, $$failed failed, $$open open"; [ $$failed -eq 0 ]
 
 # HAND-OFF VIEWS
 # The views of the block for the level above, from the final database: the GDS, an abstract, the
