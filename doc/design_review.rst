@@ -117,3 +117,18 @@ against the release 3.0 checks and databases and by arithmetic. Its rows carry t
    "G3", "The flow's reset path was misjudged twice. ``rst_n`` enters at 40% of the period, so the 1.568 ns cut costs 0.6 x 1.568 = 0.941 ns, and +0.793 ns on the layout of 3b75fcf becomes about -0.148 ns at 85 MHz. The flow times that path on purpose, because its test-control step frees ``scan_en`` and ``test_mode`` so that shift paths and direct resets are repaired, and restoring the case analysis would leave the shift paths unrepaired.", "medium", "The figure is corrected, and the flow keeps timing both modes at once. On the release 3.0 database the path through the test-mode bypass reads +0.954 ns at 85 MHz, and on the release 3.1 database +1.608 ns, met by repair, so no exception bounds it and sign-off's constraints are unchanged.", "make two_banks_path_report at both grades on both databases, and sign-off slack in func and shift of both derivative configurations"
    "G4", "The power goals scaled the fixed 36 mW of six macros by 6.1%. Outside the fixed 48 mW the four-bank block rose by 12.0% (55.77 against 49.78 mW), which gives about 81.5 mW for the derivative, so 83.0 mW left 1.8%, not 2%. A layout at 83.0 mW at 85 MHz draws about 77.95 mW at 75 MHz, so a 75 MHz goal of 78.1 mW could never bind.", "medium", "The release 3.0 database was measured at 85 MHz by sign-off's power check before the goal was set (81.805 mW), and one goal at 85 MHz allows 2% over it, 83.4 mW. The 75 MHz power is recorded, not bounded. A layout placed for 85 MHz drew 83.946 mW, so the derivative keeps the placement of release 3.0.", "sign-off power and goals of eland_prf_two_banks_85, the power of eland_prf_two_banks recorded, and the power by share in the record"
    "G5", "The starting figures (-0.059 ns on the bank path, +0.793 ns in the flow, +1.649 ns at sign-off) came from the layout of 3b75fcf, which the release layout of 87f434f replaced. The four-bank block's +1.661 ns came from a layout repaired against 85 MHz, so the comparison did not place the cause in the derivative's floorplan.", "low", "Sign-off's slack at 85 MHz was read on the release database of 87f434f (+0.025 ns at ss), and the flow's paths were read on it before a fix was chosen. In the flow's reading that database misses 85 MHz on the bank's read address and the lane's stall loops, by up to 0.143 ns, which the repair for 85 MHz closes.", "the starting point in the record Two-bank derivative at 85 MHz, and sign-off slack of both derivative configurations"
+
+Release 3.2: the stop tag, the APB crossing and the derivative's queues
+-----------------------------------------------------------------------
+
+Rows F1 to F4 came from reading release 3.1 against its specification, with concrete traffic and reset
+cases run on the RTL and a listing of the crossings of each reset into the other clock domain.
+
+.. csv-table::
+   :header: "id", "failing case", "severity", "fix", "covered by"
+   :widths: 4, 40, 7, 29, 20
+
+   "F1", "The stop tag Z could be taken from the wrong word, and the stop then never ended. A lane's next word 127 events ahead of its event (after the end-of-event word of 37 the lane is at 38, and a word of 165 arrives) is 128 ahead of the last word's tag, so the link took it as behind and its newest tag stayed at 37. A first end-of-event word 127 events behind the other lanes' left that lane's tag behind too, and a word discarded before the start (a hit of T + 30 ahead of the end-of-event word of T - 1) set Z 30 events ahead of the traffic. The pairwise compare of the four lanes' tags is not transitive for tags 128 apart, so it could not recover.", "high", "Each link keeps its newest counted word with the event after it and judges a word by the lookup's own rule. Words taken before the start count only as the lookup takes them from the FIFO. Z is the largest distance of the lanes' newest tags from the event before the oldest lane's current one. Every word must lie at most 127 events ahead of the lane furthest behind (specification, section Events and pages).", "the stop_tag cases in the control_stop_tag run of every design description (127 ahead on lanes 3 and 0, 127 ahead in mid-event, 127 behind at the start, a discarded hit 30 ahead, and controls at 126 behind and 100 ahead), which hang on the RTL of release 3.1"
+   "F2", "The core reset cleared the APB side's acknowledge synchronizer asynchronously, at any phase of pclk, and its output fed the request flop, ``apb_pready``, the enable of ``apb_pslverr`` and the read data clock gate by separate paths. A core reset just before the completing pclk edge could let them disagree, so a read could end OKAY with the previous transfer's data, or ``apb_pready`` go metastable. No zero-delay simulation shows it.", "high", "The synchronizer is cleared on pclk while ``core_running`` is low, so every flop of the APB side sees the core reset only as that retimed level. An access that the core carried out before ``rst_n`` fell can still end OKAY, at the latest on the second pclk edge after the fall.", "make check_reset_crossings (every pin of the other clock domain that each reset reaches in the synthesized netlists) and its self-test on a netlist with the asynchronous clear put back, and the core-reset sweeps of the resets and review runs"
+   "F3", "The configuration paths check split a run's plusargs at spaces, so the entry ``+test=backpressure +seed=3`` became a second backpressure run and a workload run at seed 3. The backpressure run at seed 3, which gives second updates on page 1, was never judged by the checker behind the two-cycle exception.", "medium", "Each description entry is one run under its own name, and the check fails when a run named in a description is not made.", "make check_config_paths (each revision and the derivative) and make check_config_paths_selftest, in CI"
+   "F4", "On unequal links with the lane and bank terms of the rate bound close together, the derivative falls more than 3% below its bound in some windows of 6,000 cycles (up to 5.5% over seeds 1 to 20). A lane held by a full queue of one bank leaves the other bank idle.", "medium", "Not mended. Candidate queues of 16 entries brought every window of seeds 1 to 5 within 1.4% of its bound, but drew 84.343 mW at 85 MHz against the goal of 83.4 mW, so the derivative keeps 8 entries and the miss is listed in tb/pending with its figures.", "make check_rate_windows (the unequal windows run over five seeds on the derivative at both grades and on the four-bank block), run by make signoff as a listed miss"

@@ -233,7 +233,7 @@ kept                SRAM contents                                core state, con
 hit<k>_ready        low                                          unaffected
 road_valid          low                                          unaffected
 APB                 every access, and one in flight, ends with   ``apb_pready`` low, the core finishes an
-                    ``apb_pslverr``                              access it has started
+                    ``apb_pslverr``, but see below               access it has started
 released            core on the second clk edge after ``rst_n``  APB side on the second pclk edge after
                     rises, APB side's copy on the third pclk     ``presetn`` rises
                     edge (two stages and one retiming flop)
@@ -241,6 +241,9 @@ released            core on the second clk edge after ``rst_n``  APB side on the
 
 - After a core reset CTRL is 0, so ``hit<k>_ready`` stays low until ``enable`` is written 1. A hit offered in
   the first cycle after the reset is not taken.
+- An access that the core carried out before ``rst_n`` fell can still end OKAY, at the latest on the second
+  pclk edge after the fall. The APB side sees the core reset only through its retimed copy, so the access
+  ends either OKAY with its read data or with ``apb_pslverr`` and read data 0, never with a mix of both.
 - An access whose setup phase ends before the APB side's copy of the core reset is released ends with
   ``apb_pslverr``. This includes an access in the first pclk cycle after ``rst_n`` rises. After the reset the
   core ignores a request until it has seen the request low.
@@ -270,8 +273,10 @@ Where requests meet
      - ``enable`` takes the written value. In the ECO revision ``dead_cap`` is kept. No error.
    * - enable cleared in mid-event
      - The block latches Z, the newest event of which any lane has taken a word since the start, words
-       still held in a FIFO included. Each lane takes words up to the end-of-event word of Z, or one word of a later event, and
-       then holds ``hit<k>_ready`` low. Every event up to Z is completed and closed by its end-of-event road
+       still held in a FIFO included. A word taken before the start counts once the lane takes it from its
+       FIFO, and a word discarded before the start or dropped as behind belongs to no event. Each lane
+       takes words up to the end-of-event word of Z, or one word of a later event, and then holds
+       ``hit<k>_ready`` low. Every event up to Z is completed and closed by its end-of-event road
        word, and then the block is drained. A held word of a later event is processed after the next
        enable.
    * - enable cleared before the first event has started
@@ -282,7 +287,8 @@ Where requests meet
    * - enable set after a drain
      - The lanes go on from Z + 1 without a new alignment.
    * - APB access against a core reset
-     - ``apb_pslverr``. An INDEX write that the core had carried out before the reset may have been done,
+     - ``apb_pslverr``, unless the core carried out the access before ``rst_n`` fell, in which case it can
+       still end OKAY, at the latest on the second pclk edge after the fall. An INDEX write that the core had carried out before the reset may have been done,
        because the SRAM keeps its contents, so the word holds its old or its written value.
    * - APB access against an APB reset
      - The transfer is abandoned. An access that the core has started is finished, and a write takes
@@ -298,7 +304,9 @@ Where requests meet
      - Dropped and counted as malformed. Its tag is not looked at.
    * - lost end-of-event word
      - The first word of a later event closes the lane's event with an implied marker, one per missing
-       event, each counted as ahead. The events close normally with the hits that arrived.
+       event, each counted as ahead. The events close normally with the hits that arrived. A word may lie
+       up to 127 events ahead of the event of the lane furthest behind, which the stop tag needs (the
+       Eland-PRF specification, section Events and pages).
    * - word with a tag behind the lane's event
      - Dropped and counted as behind. Words behind the start tag just after the start are dropped without
        counting.

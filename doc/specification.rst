@@ -92,6 +92,12 @@ A bank keeps two events open, the oldest one E on page E[0] and E + 1 on the oth
 tracks ``ahead`` (0, 1 or 2), the event of that lane's queue head relative to E. An entry of E + 2 waits at
 its queue head. Event E closes at a bank when all four lanes have passed its marker.
 
+Tags of different lanes are compared as well, for the start tag and the stop tag, so every word must lie at
+most 127 events ahead of the event T of the lane furthest behind. The lanes themselves stay close. Every
+event that a lane marks puts at least one entry into each bank's queue, and an entry of E + 2 waits at the
+head, so a lane's T runs at most 2 + 8 + 8 events (queue and candidate buffer) and the output registers
+ahead of E.
+
 Start after reset
 -----------------
 
@@ -116,7 +122,13 @@ Hits are taken only while ``CTRL.enable`` is set, and while the block is stoppin
 
 - Clearing enable while started latches the stop tag Z, the newest event of which any lane has accepted a
   word at its link, or taken a word from its FIFO, since the start or the last enable. Words accepted up to
-  one cycle after the write count. If there is none, Z = T - 1 and nothing is left to finish.
+  one cycle after the write count. A word that a lane holds for the start counts once its lookup takes it
+  from the FIFO, and a word discarded before the start or dropped as behind belongs to no event. If there
+  is none, Z = T - 1 and nothing is left to finish.
+- Each link keeps its newest counted word with the event that follows it and takes a word as newer when
+  it is not behind that event, the lookup's own rule. Z is found by measuring each lane's newest tag from
+  the event before the oldest lane's current event and taking the largest distance, which orders tags up
+  to 128 apart. A pairwise compare of the lanes' tags cannot, because it is not transitive there.
 - Each lane goes on accepting until it has accepted the end-of-event word of Z or any word of a later event.
   Its sequencer stops once it has marked the end of Z. A word of a later event is held in the FIFO until
   enable is set again.
@@ -283,7 +295,8 @@ the Eland-PRF interface gives its steps (section APB crossing). The held address
 stable while the request is high, and the held read data and error while the acknowledge is high, so they
 need no synchronizer. The only other crossing is the copy of the core reset in pclk.
 
-Only the request and acknowledge levels are reset. The held fields have no reset, so an access caught by
+Only the request and acknowledge levels are reset, and the APB side's acknowledge synchronizer is cleared
+on pclk from the retimed copy of the core reset (section Reset crossings). The held fields have no reset, so an access caught by
 either reset completes with its own values or not at all. Resetting them would let an APB reset that comes
 after the core has sampled the request turn a write into a write of zeros to CTRL.
 
@@ -296,6 +309,9 @@ Each reset asserts asynchronously and is released through a two-flop synchronize
 - A core reset alone clears all core state and the configuration but not the SRAM contents, and holds
   ``hit<k>_ready`` and ``road_valid`` low. The APB side sees it through a synchronized copy of ``rst_n`` in
   pclk and answers every access, including one in flight, with ``apb_pslverr`` and no effect until it ends.
+  An access that the core carried out before ``rst_n`` fell can still end OKAY, at the latest on the second
+  pclk edge after the fall, since every flop of the APB side sees the core reset only as that copy
+  retimed by one more flop, ``core_running`` (section Reset crossings).
   After the reset the core ignores a request until it has seen the request low.
 - An APB reset alone clears only the APB side. The core finishes any access it has started, and a write
   takes effect.
@@ -778,9 +794,10 @@ seeds of the workload, unequal and review runs, 3 of 180 judged rates fell 3.1% 
 bound (short events at seed 17, the review's rate case at seed 2, one link empty at seed 24). Read from
 the arbiters' grant counts, the busier bank of the review case at seed 2 was idle in 75 of 1,432 cycles
 (45 with only entries of E + 2 at its heads, 14 while a page cleared, 13 with no entry, 3 issuing the
-closing marker alone), and the busier bank changed from event to event. The banks keep the four-bank
-block's queue depth and run-ahead, and the derivative's RTL is frozen, so the bench keeps the default
-draws and these seeds stay listed as a known shortfall of the design against the ideal bound. At 85 MHz
+closing marker alone), and the busier bank changed from event to event. These seeds were run on the RTL
+of release 3.1. The banks keep the four-bank block's queue depth and run-ahead (see the unequal windows
+run below), so the bench keeps the default draws and these seeds stay listed as a known shortfall of the
+design against the ideal bound. At 85 MHz
 the other ratio of ``clk`` to ``pclk`` moves the draws. Over the same seeds 1 of 180 judged rates fell
 3.5% short there (the unequal run's lane 0 case at seed 4, on the lane term), and the three seeds above
 passed.
@@ -790,12 +807,19 @@ Lane 0 carries 16 hits per event and every other lane 8, with THRESHOLD 6, no de
 never idle and ``road_ready`` always high. The index has four superstrips per layer, and each entry is
 valid with probability 2.9/8, cares for no fine bit and takes the bank of its position's parity, so a hit
 gives about 2.9 updates shared equally by the two banks. Eight windows of 6,000 cycles are taken, each
-after 1,000 cycles of running on an index drawn afresh. Over seeds 1 to 5 the derivative fell more than
-3% short in 4 of 40 windows at each grade, by up to 3.9% (seed 1, window 4, with 600.5 hits per kcycle
-against a lane term of 624.7 and a bank term of 638.2). The shortfall is largest where the two terms lie
-close together, so that lane 0 and the busier bank both have to run without a gap. The four-bank block
-met every window. The run is not in the design descriptions, because it fails the derivative, and
-``make check_rate_windows`` runs it on the derivative at both grades and on the four-bank block.
+after 1,000 cycles of running on an index drawn afresh.
+
+The derivative misses its rate target on this traffic. Over seeds 1 to 20, 20 of 160 windows fell more
+than 3% below their bound at each grade, in 17 of the 20 runs at 75 MHz and 16 at 85 MHz, and the worst
+fell 5.5% short (seed 13, window 2, 582.0 hits per kcycle against a bank term of 615.7 and a lane term
+of 624.5). Over seeds 1 to 5, which ``make check_rate_windows`` runs, 4 of 40 windows fell short at each
+grade, by up to 3.9%. The shortfall is largest where the two terms lie close together, so that lane 0 and
+the busier bank both have to run without a gap, and a lane held by one bank's full queue leaves the other
+bank idle. Candidate queues of 16 entries brought every window of seeds 1 to 5 within 1.4% of its bound,
+but that layout drew 84.343 mW at 85 MHz against the goal of 83.4 mW, so the derivative keeps queues of
+8 entries and the miss stands in ``tb/pending``. The four-bank block met every window. The run is not in
+the design descriptions, because it fails the derivative, which would fail the sign-off bench and its
+mutants.
 
 Update loop
 -----------
@@ -888,8 +912,8 @@ four-bank block, 10.12 um on the west and east and 10.88 um on the south and nor
 loses a few um more where the macro edges are snapped to the 6.9 um grid, and is 715 um as placed.
 
 The derivative's own constraint for ``dead_cap`` took synthesis to 19,862 cells and 225,241 um2, which
-gives 45.94% on the same outline. The derivative's RTL is frozen (section RTL freeze of the derivative),
-so this outline stands, and its die area of 4,295,641 um2 is the figure for the derivative's limits.
+gives 45.94% on the same outline. The outline was fixed at the derivative's RTL freeze (section RTL
+freeze of the derivative), and its die area of 4,295,641 um2 is the figure for the derivative's limits.
 
 Macro rows and pins
 -------------------
@@ -954,11 +978,14 @@ Clocking, test and spares
 RTL freeze of the derivative
 ----------------------------
 
-The derivative's RTL is frozen: rtl/ of commit ca12b18 with the ECO revision's patch (eco/rtl.patch) and
-``ELAND_TWO_BANKS`` defined. Routing and sign-off of its layouts at both grades called for no RTL change, and the rate
-shortfall on some seeds (section Rates) is left to the design as frozen. Its die area is
-2,530.92 x 1,697.28 um = 4,295,641 um2, derived above, and its locked limits hold it as a goal of
-4,250,000 to 4,340,000 um2.
+The derivative's RTL was frozen at rtl/ of commit ca12b18 with the ECO revision's patch (eco/rtl.patch)
+and ``ELAND_TWO_BANKS`` defined. It changed once since, with the four-bank block's RTL, for the stop tag
+and the APB side's acknowledge synchronizer (the Eland-PRF design review, rows F1 and F2). ``make
+two_banks_frozen_compare`` gives the frozen copy the synchronizer's change and then finds no difference
+at any port over the bench's runs, which none of the stop tag's changed cases reaches. The rate
+shortfall on unequal links (section Rates) is left to the design, since deeper queues would take its
+power over the goal at 85 MHz. Its die area is 2,530.92 x 1,697.28 um = 4,295,641 um2, derived above,
+and its locked limits hold it as a goal of 4,250,000 to 4,340,000 um2.
 
 Verification
 ============
@@ -972,8 +999,10 @@ The runs are ``workload`` (``hits_per_kcycle``), ``saturate`` (``bank_updates_pe
 bank), ``latency`` (``road_latency_cycles`` over all entry positions), ``unequal`` (the rate against the
 bounds above), ``backpressure``, ``resets`` (each reset alone in mid-traffic and at each phase of an APB
 access, then an access in the first cycle after), ``reset_random`` (both resets at 120 ns from a random
-start state, in each cycle of a crossing), ``control`` (disable, configuration change, re-enable),
-``errors`` and ``review`` (the directed cases of the design review).
+start state, in each cycle of a crossing), ``control_stop_tag`` (disable, configuration change,
+re-enable, then the stop tag's cases: a lane 127 events ahead on lanes 3 and 0 and in mid-event, a
+lane aligned 127 events behind the start, a hit discarded before the start, and controls at 126
+behind and 100 ahead), ``errors`` and ``review`` (the directed cases of the design review).
 
 The ECO revision's bench adds these cases to the runs above:
 
