@@ -1001,8 +1001,8 @@ bounds above), ``backpressure``, ``resets`` (each reset alone in mid-traffic and
 access, then an access in the first cycle after), ``reset_random`` (both resets at 120 ns from a random
 start state, in each cycle of a crossing), ``control_stop_tag`` (disable, configuration change,
 re-enable, then the stop tag's cases: a lane 127 events ahead on lanes 3 and 0 and in mid-event, a
-lane aligned 127 events behind the start, a hit discarded before the start, and controls at 126
-behind and 100 ahead), ``errors`` and ``review`` (the directed cases of the design review).
+lane aligned 127 events behind the start, a hit discarded before the start, events held in a FIFO
+for the start, and controls at 126 behind and 100 ahead), ``errors`` and ``review`` (the directed cases of the design review).
 
 The ECO revision's bench adds these cases to the runs above:
 

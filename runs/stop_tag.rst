@@ -62,10 +62,20 @@ It also passes on the four-bank netlist that synthesis gives for a90bdb3, from u
 three random starts. Sign-off's design and bench checks pass for ``eland_prf`` and ``eland_prf_85`` with
 the run added, and ``make check_config_paths`` passes with it.
 
-Left open
----------
+In the design descriptions
+--------------------------
 
-The descriptions of the ECO revision and the derivative hold twelve runs, the most that sign-off's
-bench takes (``13 runs (at most 12)`` in its design check), so the run is not listed there yet. Until it
-is, it runs on those revisions only by hand. Mutants, coverage and the routed netlist were not run with
-the new run.
+Sign-off's bench takes at most 12 runs, and the ECO revision's and the derivative's descriptions already
+held 12, so the cases run after the control cases in one run, ``+test=control_stop_tag``, in all six
+descriptions. Its first sign-off run failed every stop tag case on ``pslverr`` at the index writes,
+because the control cases leave the block enabled and running; the run now drains the block between the
+two parts (``wait_drained_after_disable``). Sign-off's mutation check then left one survivor in this
+run, the held-word count inverted where the link takes a held word. The case ``held_events`` kills it:
+lane 0 takes the end-of-event word of S - 1 and then events S to S + 3 (8 words) while the other lanes
+are held, the others then send only S and S + 1, and enable is cleared once lane 0's lookup has taken
+the held words. Z must be S + 3, so the other lanes take their words of S + 2 and S + 3 after the write
+and the block drains within 600 cycles (54 measured). On a copy of the RTL with that mutant the case
+fails in both simulators and Z falls back to S + 1::
+
+  register 0008 reads 0000b1f3, expected 0000b3f3
+  drained with the road link at event b1 and 0 events owed, stop event b2
