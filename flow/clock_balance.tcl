@@ -5,7 +5,7 @@
 # brings it nearest to that time without passing it by more than the overshoot. A tap that no cell
 # of the list serves so stays as it is, within the smallest cell's delay of the latest.
 # The flow sources this file inside a procedure, so the settings that the procedures below read are global.
-global tap_delays leaf_kinds driver_slew
+global tap_delays leaf_kinds driver_kinds driver_slew
 set tap_tolerance 0.12   ;# ns
 set tap_delays {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
@@ -67,15 +67,20 @@ proc tap_latest {pins} {
 }
 
 # DRIVER SLEW
-# Routing took the slew at the tree's inner loads up to 0.055 ns above the placement estimate, against
-# the design's limit of 0.5 ns at the slow corner. Every buffer or inverter that drives a clock net (the
+# Routing took the slew at the tree's inner loads up to 0.10 ns above the placement estimate (0.394 to
+# 0.493 ns behind a clkbuf_1 in the four-bank block), against the flow's own bar of 0.45 ns and the
+# design's limit of 0.5 ns at the slow corner. Every buffer or inverter that drives a clock net (the
 # designed taps and nodes and the tree builder's cells) is taken to the next size of its kind while its
-# loads see more than 0.40 ns here. The designed cells are sized before the taps are balanced, and the
-# rest once the leaves are. In the two-bank derivative one gated subtree's inv_1 root left 0.535 ns at
-# its two leaf drivers after routing, and a tap driving 24 clock gates and 9 delay cells over 270 um
-# left 0.489 ns.
-set driver_slew 0.40   ;# ns at the slow corner, on placement estimates
+# loads see more than 0.35 ns here. The designed cells are sized first and the tree builder's cells
+# next, so that the balance of the taps and leaves below counts their delays. In the two-bank
+# derivative one gated subtree's inv_1 root left 0.535 ns at its two leaf drivers after routing, and a
+# tap driving 24 clock gates and 9 delay cells over 270 um left 0.489 ns.
+set driver_slew 0.35   ;# ns at the slow corner, on placement estimates
 set leaf_kinds {sky130_fd_sc_hd__clkinv sky130_fd_sc_hd__clkbuf sky130_fd_sc_hd__inv sky130_fd_sc_hd__buf}
+# The tree builder also drives some of a tap's first loads with bufinv cells. In the four-bank block a
+# bufinv_16 left 0.50 ns at its loads where a clkinv_16, the same function, left 0.32 ns, so a bufinv
+# cell goes to clkinv_16 once its own sizes are not enough.
+set driver_kinds [concat $leaf_kinds sky130_fd_sc_hd__bufinv]
 
 proc leaf_slew {pins} {
   set worst 0.0
@@ -118,10 +123,15 @@ proc size_clock_drivers {drivers} {
   dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
     set kind ""
-    foreach candidate $::leaf_kinds {
+    foreach candidate $::driver_kinds {
       if {[regexp "^${candidate}_(\\d+)$" $master -> drive]} { set kind $candidate }
     }
     if {$kind eq ""} continue
+    set ladder {}
+    foreach larger {2 4 6 8 12 16} {
+      if {$larger > $drive && [[ord::get_db] findMaster ${kind}_$larger] ne "NULL"} { lappend ladder ${kind}_$larger }
+    }
+    if {$kind eq "sky130_fd_sc_hd__bufinv"} { lappend ladder sky130_fd_sc_hd__clkinv_16 }
     set loads {}
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -134,10 +144,9 @@ proc size_clock_drivers {drivers} {
     set now $before
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    foreach larger {2 4 6 8 12 16} {
+    foreach larger $ladder {
       if {$now <= $::driver_slew} break
-      if {$larger <= $drive || [[ord::get_db] findMaster ${kind}_$larger] eq "NULL"} continue
-      replace_cell [get_cells $name] [get_lib_cells */${kind}_$larger]
+      replace_cell [get_cells $name] [get_lib_cells */$larger]
       set now [leaf_slew $loads]
     }
     $inst setDoNotTouch $held
@@ -157,6 +166,84 @@ dict for {name inst} [clock_drivers] {
 set driver_sized [size_clock_drivers $designed]
 puts "driver slew: [dict size $designed] designed clock drivers, $driver_sized taken larger"
 estimate_parasitics -placement
+
+# DRIVER SLEW OF THE TREE BUILDER'S CELLS
+set drivers [clock_drivers]
+set driver_sized [size_clock_drivers $drivers]
+puts "driver slew: [dict size $drivers] clock drivers, $driver_sized taken larger"
+
+# TWIN DRIVERS
+# In the four-bank block the tree builder left a clkinv_16 driving ten clkinv_16 spread under one tap,
+# whose loads saw 0.457 ns here, over the clock check's bar before routing adds to it. A tree builder's
+# cell at the largest size whose loads see more than the bar gets a twin of the same cell, fed from
+# the same net, which takes the half of its loads farther along their longer spread. The twin stands at
+# the middle of its loads and is legalized with the repair's placement.
+set twin_slew 0.45   ;# ns at the slow corner, on placement estimates
+
+proc twin_clock_driver {inst} {
+  set block [ord::get_db_block]
+  set output ""
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+  }
+  if {$output eq "" || $input eq ""} { return 0 }
+  set net [$output getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} { lappend loads [list $load {*}[[$load getInst] getLocation]] }
+  }
+  if {[llength $loads] < 4} { return 0 }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set name "[$inst getName]_twin"
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  set twin_net [odb::dbNet_create $block "${name}_net"]
+  $twin_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} { $twin_net setNonDefaultRule [$net getNonDefaultRule] }
+  [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
+  set x 0
+  set y 0
+  foreach load $moved {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $twin_net
+    incr x [lindex $load 1]
+    incr y [lindex $load 2]
+  }
+  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  return [llength $moved]
+}
+
+estimate_parasitics -placement
+set twins 0
+dict for {name inst} [clock_drivers] {
+  if {[regexp {^clock_(tap|node|root|entry)} $name] || [$inst isDoNotTouch]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {_16$} $master]} continue
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] }
+    }
+  }
+  if {![llength $loads]} continue
+  set before [leaf_slew $loads]
+  if {$before <= $twin_slew} continue
+  set moved [twin_clock_driver $inst]
+  if {$moved == 0} continue
+  estimate_parasitics -placement
+  puts [format "driver twin: %-40s %s, %d loads moved, slew at its loads from %.3f to %.3f ns" $name $master \
+    $moved $before [leaf_slew $loads]]
+  incr twins
+}
+puts "driver twin: $twins twins added"
 
 set latest {}
 dict for {tap pins} $tap_sinks { dict set latest $tap [tap_latest $pins] }
@@ -374,8 +461,4 @@ dict for {leaf pins} $pclk_leaves {
 }
 puts "pclk balance: [dict size $pclk_leaves] leaf drivers, $pclk_added delay cells added"
 
-# DRIVER SLEW OF THE LEAF TREES
-set drivers [clock_drivers]
-set driver_sized [size_clock_drivers $drivers]
-puts "driver slew: [dict size $drivers] clock drivers, $driver_sized taken larger"
 global_connect
