@@ -37,7 +37,9 @@ Resets
 ``rst_n`` (core) and ``presetn`` (APB) are active low, asynchronous to assert and released inside the
 block through a two-flop synchronizer of their own clock. Each must be held low for at least 120 ns,
 alone or together, and either may be released first. ``test_mode`` bypasses both synchronizers and must
-be 0 in use. INDEX memory contents survive both resets and are undefined after power-up.
+be 0 in use. INDEX memory contents survive both resets and are undefined after power-up. During a core
+reset alone every APB access ends with ``apb_pslverr``, except one that the core carried out before
+``rst_n`` fell, which can still end OKAY, at the latest on the second pclk edge after the fall.
 
 Ports and budgets
 =================

@@ -250,6 +250,7 @@ while {[gets $table line] >= 0} {
 close $table
 
 set buffer_reach 100.0   ;# um from the driver
+set register_reach 60.0  ;# um from the place that repair chose, for a buffer on a register's output
 set kit_reach 60.0
 proc spare_buffer {net size x y} {
   set key [string map {\\ ""} [$net getName]]
@@ -799,6 +800,32 @@ proc repair_with_spares {} {
       }
     }
     if {$spare eq "NULL"} { error "no free spare buffer within reach of [$inst getName] at [to_micron $x] [to_micron $y] um" }
+
+    # A register's output is buffered only by a spare near the place that repair chose. A farther one
+    # lengthens the register's own wire, and on one base three such buffers took a register's output
+    # from 0.52 to 0.71 ns of slew, each round adding another. The buffer is dropped and its loads go
+    # back on the register's net, and a violation that stays stops the ECO below.
+    set driver [$net getFirstOutput]
+    if {[distance $spare $x $y] > $::register_reach * $::dbu && $driver ne "NULL" && [is_register [$driver getInst]]} {
+      set output [[$inst findITerm X] getNet]
+      set moved {}
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} { lappend moved $load }
+      }
+      foreach load $moved {
+        set held [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
+        $load disconnect
+        attach $load $net
+        [$load getInst] setDoNotTouch $held
+      }
+      dict set ::touched [$net getName] 1
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      puts [format "eco: repair buffer on %s left out, the nearest spare %s stands %.0f um from %.0f %.0f um" \
+        [$net getName] [$spare getName] [expr {[distance $spare $x $y] / double($::dbu)}] [to_micron $x] [to_micron $y]]
+      continue
+    }
     set pins [unplug $inst]
     lassign [location $spare] spare_x spare_y
     puts [format "eco: repair_%d on %s, %s at %.0f %.0f um for %.0f %.0f um" [expr {$::repair_count + 1}] \
