@@ -503,6 +503,9 @@ The clock enters at the south edge in the gap between the south row's index and 
 - Each clock gate is first moved to the median of the clock pins that it drives.
 - The tree builder makes the leaf tree of each tap and balances the branches behind the gates within
   it. It takes the upper levels as the design's own cells and does not change them.
+- Every buffer or inverter on a clock net is then sized so that its loads see at most 0.35 ns at ss on
+  placement estimates, and a largest one that cannot gets a twin (section Two-bank derivative, Clocking,
+  test and spares).
 - The taps are then balanced with one another: a tap whose latest sink comes more than 0.12 ns before
   the latest sink of all gets delay cells in front of it, as long as they do not take it more than
   0.03 ns past that time.
@@ -949,12 +952,13 @@ Clocking, test and spares
 - The leaf trees are built in clusters of 80 um rather than 100 um, since the tree builder could not
   finish the derivative's inverter trees at 100 um.
 - Every buffer or inverter that drives a clock net, the designed taps and nodes as well as the tree
-  builder's cells, keeps its loads within 0.40 ns at ss on placement estimates. The designed cells are
-  sized before the taps are balanced, the others after the leaves are. Routing adds up to about 0.07 ns
-  on these nets, and the clock check holds every load of a clock net to 0.45 ns at ss after routing,
-  a margin of 0.05 ns below the 0.5 ns limit. In the derivative the rule takes three taps from clkinv_8
-  to clkinv_16 and eight of the tree builder's drivers one size up. It changes no cell of the four-bank
-  block.
+  builder's cells, keeps its loads within 0.35 ns at ss on placement estimates. The tree builder's
+  bufinv cells go up their own sizes and then to clkinv_16, and a cell at the largest size whose loads
+  still see more than 0.45 ns gets a twin that takes the farther half of its loads. All of this is done
+  before the taps and leaves are balanced. Routing adds up to about 0.10 ns on these nets, and the clock
+  check holds every load of a clock net to 0.45 ns at ss after routing, a margin of 0.05 ns below the
+  0.5 ns limit. In the derivative the rule takes 14 of the tree builder's drivers one size up, and in
+  the four-bank block two taps, 25 of the tree builder's drivers and one twin.
 - ``pclk`` has no taps, and the tree builder balances the branch behind the register block's clock gate
   against the free leaves only coarsely. A ``pclk`` leaf driver whose latest sink comes more than
   0.2 ns before the latest ``pclk`` sink gets a delay cell, which brings the derivative's ``pclk`` port

@@ -101,6 +101,13 @@ cb3abad  release, ECO 75   +1.802   0.000    +0.130   0         0      477,708  
 cb3abad  release, ECO 85   +0.234   0.000    +0.130   0         0      477,708      signoff_release.rst
 cb3abad  two banks 75      +2.086   0.000    +0.113   0         0      353,434      signoff_release.rst
 cb3abad  two banks 85      +0.518   0.000    +0.113   0         0      353,434      signoff_release.rst
+8a40f37  base, 85, partial  +0.028   0.000    +0.124   --        --     --           release_3_2.rst
+8a40f37  base 90 um, 85     +0.017   0.000    +0.135   --        --     --           release_3_2.rst
+c270a90  base, no bufinv    +0.161   0.000    +0.138   --        --     --           release_3_2.rst
+c78d265  base, 85, partial  +0.193   0.000    +0.121   --        --     --           release_3_2.rst
+8a40f37  two banks, q. 16   +0.289   0.000    +0.118   --        --     --           release_3_2.rst
+c270a90  two banks, 85      +0.110   0.000    +0.124   --        --     --           release_3_2.rst
+c78d265  two banks, 85      +0.231   0.000    +0.117   --        --     --           release_3_2.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO
@@ -136,3 +143,8 @@ sign-off run was stopped before DRC and LVS. The sign-off rows of 2ba5b0a are th
 both derivative configurations on that build.
 The rows of cb3abad are the release 3.1 runs of all six configurations from a clean checkout
 (signoff_release.rst).
+The rows of 8a40f37, c270a90 and c78d265 are layouts of the working checkout with the mended RTL,
+judged by sign-off at 85 MHz for slack, electrical, power and clocks only (release_3_2.rst): the
+four-bank base with 100 um and 90 um clusters and with the tree builder barred from bufinv cells, the
+derivative with candidate queues of 16 and of 8 entries, and both with the clock drivers sized before
+the balances. Overflow, DRC and area were not read for them.
