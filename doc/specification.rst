@@ -495,9 +495,9 @@ The clock enters at the south edge in the gap between the south row's index and 
 (flow/clock_distribution.tcl), and the tree builder makes the levels below them.
 
 - A clkinv_16 at the pin drives a trunk of about 1,100 um north through the gap and along the channel
-  to the root, a clkinv_16 at about (1268, 857) um.
+  to the root, a clkinv_16 at about (1245, 846) um.
 - The sinks (flops, clock gates and the sixteen SRAM clock pins) are split four ways twice, each time by
-  halving at the median of the longer extent, which gives 16 groups of 78 or 79 sinks. The root drives
+  halving at the median of the longer extent, which gives 16 groups of 82 or 83 sinks. The root drives
   four nodes, each a clkinv_16 at the mean of its four taps, and each tap, a clkinv_8 at the median of
   its group, drives that group. Four inverting stages keep the clock's polarity.
 - Each clock gate is first moved to the median of the clock pins that it drives.
