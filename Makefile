@@ -633,7 +633,8 @@ signoff:
 		else tail -20 $(SIGNOFF_LOGS)/$$1.log; echo "FAIL $$1"; failed=$$((failed + 1)); \
 		eval "failed_$$3=1"; fi; }; \
 	failed_base_75=0; failed_base_85=0; failed_base=0; failed_eco_75=0; failed_eco_85=0; failed_eco=0; \
-	failed_two_banks_75=0; failed_two_banks_85=0; failed_two_banks=0; \
+	failed_two_banks_75=0; failed_two_banks_85=0; failed_two_banks=0; open=0; \
+	open_base_75=0; open_base_85=0; open_eco_75=0; open_eco_85=0; open_two_banks_75=0; open_two_banks_85=0; \
 	$(MAKE) --no-print-directory layout > $(SIGNOFF_LOGS)/layout.log 2>&1; report layout $$? base; \
 	$(MAKE) --no-print-directory eco_layout > $(SIGNOFF_LOGS)/eco_layout.log 2>&1; report eco_layout $$? eco; \
 	$(MAKE) --no-print-directory two_banks_layout > $(SIGNOFF_LOGS)/two_banks_layout.log 2>&1; report two_banks_layout $$? two_banks; \
@@ -649,7 +650,9 @@ signoff:
 			config=eland_prf; [ $$revision = two_banks ] && config=$${config}_two_banks; \
 			[ $$grade = 85 ] && config=$${config}_85; [ $$revision = eco ] && config=$${config}_eco; \
 			grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $(SIGNOFF_LOGS)/signoff_$$config.log | sed "s/^/$$config: /"; \
-			grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff_$$config.log; report signoff_$$config $$? $${revision}_$$grade; \
+			if grep -q "^SIGNOFF OPEN" $(SIGNOFF_LOGS)/signoff_$$config.log; then \
+				echo "OPEN signoff_$$config: every failure is listed as pending"; open=$$((open + 1)); eval "open_$${revision}_$$grade=1"; \
+			else grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/signoff_$$config.log; report signoff_$$config $$? $${revision}_$$grade; fi; \
 		done; \
 		eval "checks=\"\$$SIGNOFF_CHECKS_$$revision\""; \
 		for target in $$checks; do \
@@ -658,14 +661,16 @@ signoff:
 	done; \
 	for revision in base eco; do \
 		for grade in 75 85; do \
-			if eval "[ \$$failed_$${revision}_$$grade -eq 0 ]"; then echo "PASS revision $$revision at $$grade MHz: sign-off"; \
-			else echo "FAIL revision $$revision at $$grade MHz: sign-off, see the lines above"; fi; done; \
+			if eval "[ \$$failed_$${revision}_$$grade -ne 0 ]"; then echo "FAIL revision $$revision at $$grade MHz: sign-off, see the lines above"; \
+			elif eval "[ \$$open_$${revision}_$$grade -ne 0 ]"; then echo "OPEN revision $$revision at $$grade MHz: sign-off, failures listed as pending"; \
+			else echo "PASS revision $$revision at $$grade MHz: sign-off"; fi; done; \
 		if eval "[ \$$failed_$$revision -eq 0 ]"; then echo "PASS revision $$revision: layout and own checks"; \
 		else echo "FAIL revision $$revision: layout or own checks, see the lines above"; fi; done; \
 	for grade in 75 85; do \
-		if eval "[ \$$failed_two_banks_$$grade -eq 0 ]"; then echo "PASS two-bank derivative at $$grade MHz: sign-off"; \
-		else echo "FAIL two-bank derivative at $$grade MHz: sign-off, see the lines above"; fi; done; \
-	open=0; for entry in $(SIGNOFF_OPEN_CHECKS); do target=$${entry%%:*}; key=$${entry#*:}; \
+		if eval "[ \$$failed_two_banks_$$grade -ne 0 ]"; then echo "FAIL two-bank derivative at $$grade MHz: sign-off, see the lines above"; \
+		elif eval "[ \$$open_two_banks_$$grade -ne 0 ]"; then echo "OPEN two-bank derivative at $$grade MHz: sign-off, failures listed as pending"; \
+		else echo "PASS two-bank derivative at $$grade MHz: sign-off"; fi; done; \
+	for entry in $(SIGNOFF_OPEN_CHECKS); do target=$${entry%%:*}; key=$${entry#*:}; \
 		$(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; status=$$?; \
 		grep -E "^(PASS|FAIL) " $(SIGNOFF_LOGS)/$$target.log | sed "s/^/$$target: /"; \
 		if ! grep -q "^$$key " tb/pending; then report $$target $$status two_banks; \
