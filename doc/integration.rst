@@ -16,7 +16,7 @@ Clocks
 =======  ==========  ===================================================  ==============================
 clock    period      enters                                               insertion delay at ss
 =======  ==========  ===================================================  ==============================
-clk      13.333 ns   south edge, about 1490 um from the west die edge,    at most 3.5 ns, 3.03 ns
+clk      13.333 ns   south edge, about 1490 um from the west die edge,    at most 3.5 ns, 3.47 ns
          or 11.765   into a clkinv_16 at the pin                          latest
 pclk     40 ns       south edge, beside clk                               about 1.5 ns
 =======  ==========  ===================================================  ==============================
@@ -28,7 +28,7 @@ shift mode both run at 40 ns. The chip's clock tree must deliver ``clk`` to the 
 with the other engines and the distributor, with the block's own insertion counted from the pin. The
 block's upper clock levels are fixed cells from the pin to 16 taps over the middle channel
 (specification, section Clock tree and port budgets), so a change below the taps moves the insertion
-by the leaf levels only. Its mean and latest values at each corner are in runs/power_recovery.rst, and
+by the leaf levels only. Its latest value at each corner is in runs/release_3_2.rst, and
 the timing views carry it.
 
 Resets
@@ -67,8 +67,8 @@ chip's met5 grid must join each strap at its west and east end, since met5 is ot
 over its whole area. met1 to met4 are blocked over the block in the abstract, and met5 has no
 obstruction besides the straps.
 
-The block's static drop, fed at those strap ends, is 0.27% of 1.80 V (4.79 mV) at the workload's
-101.2 mW, in both revisions. It takes each SRAM at its Liberty figure of about 2.9 mW plus 6 mW, because the kit gives only
+The block's static drop, fed at those strap ends, is 0.28% of 1.80 V (4.98 mV) at the workload's
+104.5 mW at 85 MHz, in both revisions. It takes each SRAM at its Liberty figure of about 2.9 mW plus 6 mW, because the kit gives only
 a typical view without a full power model. The drop of the chip grid up to the strap ends comes on top.
 
 Scan
@@ -185,8 +185,8 @@ views                        build/handoff/base/ and eco/          build/two_ban
   blocks, not both.
 - Both speed grades of the derivative are one layout, as in the four-bank block. A part sold at 85 MHz
   is the same GDS, netlist and views as one sold at 75 MHz, signed off at each grade on that database.
-- The derivative's power on the workload run at the typical corner is 76.8 mW at 75 MHz and 82.0 mW at
-  85 MHz by sign-off, against 97.8 and 103.8 mW for the four-bank block. Its six SRAMs take 61.1 and
+- The derivative's power on the workload run at the typical corner is 77.5 mW at 75 MHz and 82.9 mW at
+  85 MHz by sign-off, against 98.4 and 104.5 mW for the four-bank block. Its six SRAMs take 61.1 and
   64.4 mW of it, with the 6 mW each that the drop budget adds. Like the four-bank figures, these are
   estimates, since the SRAMs have typical views only.
 

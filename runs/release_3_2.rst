@@ -144,6 +144,30 @@ fails the check when one is missing. Its self-test
 (``make check_config_paths_selftest``) gives it a description with an unknown test, an entry that is
 no plusarg and a run named twice, and the check must fail on each.
 
+Release run
+-----------
+
+The clean-checkout run of commit 5b6d304 (runs/signoff_release.rst, section Release 3.2) gave these
+figures, beside release 3.1's (commit cb3abad). Setup and power are sign-off's, the clock figures the
+flow's clock check on the routed database.
+
+=========================================  ==============  ==============  ==============  ==============
+figure                                     four-bank 3.1   four-bank 3.2   two banks 3.1   two banks 3.2
+=========================================  ==============  ==============  ==============  ==============
+setup at ss, 75 MHz                        +1.802 ns       +1.761 ns       +2.086 ns       +1.799 ns
+setup at ss, 85 MHz                        +0.234 ns       +0.193 ns       +0.518 ns       +0.231 ns
+hold, worst (ff)                           +0.130 ns       +0.121 ns       +0.113 ns       +0.117 ns
+power at 75 MHz                            97.78 mW        98.44 mW        76.75 mW        77.54 mW
+power at 85 MHz                            103.77 mW       104.48 mW       81.956 mW       82.867 mW
+clock insertion at ss, tt, ff (latest)     3.03 ns at ss   3.471, 1.904,   3.054 ns at ss  3.068, 1.706,
+                                                           1.281 ns                        1.155 ns
+clock skew at ss                           0.47 ns         0.647 ns        0.557 ns        0.441 ns
+worst clock-net slew at ss                 --              0.431 ns        0.442 ns        0.438 ns
+cells at synthesis                         25,167          25,949          19,856          19,759
+ECO update loop at 85 MHz, sign-off        +0.234 ns       +0.385 ns       --              --
+spares used by the ECO                     264             260             --              --
+=========================================  ==============  ==============  ==============  ==============
+
 Not run
 -------
 

@@ -108,6 +108,12 @@ c78d265  base, 85, partial  +0.193   0.000    +0.121   --        --     --      
 8a40f37  two banks, q. 16   +0.289   0.000    +0.118   --        --     --           release_3_2.rst
 c270a90  two banks, 85      +0.110   0.000    +0.124   --        --     --           release_3_2.rst
 c78d265  two banks, 85      +0.231   0.000    +0.117   --        --     --           release_3_2.rst
+5b6d304  release, base 75  +1.761   0.000    +0.121   0         0      495,881      signoff_release.rst
+5b6d304  release, base 85  +0.193   0.000    +0.121   0         0      495,881      signoff_release.rst
+5b6d304  release, ECO 75   +1.761   0.000    +0.121   0         0      495,881      signoff_release.rst
+5b6d304  release, ECO 85   +0.193   0.000    +0.121   0         0      495,881      signoff_release.rst
+5b6d304  two banks 75      +1.799   0.000    +0.117   0         0      363,161      signoff_release.rst
+5b6d304  two banks 85      +0.231   0.000    +0.117   0         0      363,161      signoff_release.rst
 =======  ================  =======  =======  =======  ========  =====  ===========  ==================
 
 Hold is not judged before the clock tree, and the overflow and DRC counts come with routing. The ECO
@@ -148,3 +154,5 @@ judged by sign-off at 85 MHz for slack, electrical, power and clocks only (relea
 four-bank base with 100 um and 90 um clusters and with the tree builder barred from bufinv cells, the
 derivative with candidate queues of 16 and of 8 entries, and both with the clock drivers sized before
 the balances. Overflow, DRC and area were not read for them.
+The rows of 5b6d304 are the release 3.2 runs of all six configurations on one clean-checkout build
+(signoff_release.rst); the derivative's 75 MHz run is open on its gate-level review run.

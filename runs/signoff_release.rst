@@ -1,6 +1,53 @@
 Release runs
 ============
 
+Release 3.2
+-----------
+
+Commit 5b6d304 was cloned into an empty folder, with an empty ``build/`` and the locked limits beside
+it, and one command rebuilt the four-bank block, its ECO revision and the two-bank derivative from the
+RTL to GDS and judged all six configurations::
+
+  make signoff SIGNOFF_ARGS=--record
+
+It took 78 minutes (20:09 to 21:27 UTC). The three layouts and every own check of the three passed, and
+the derivative's rate windows were reported open. Four of its sign-off runs did not give
+``SIGNOFF PASS``::
+
+  eland_prf: SIGNOFF ERROR: build/signoff/eland_prf holds files that signoff did not write; give another --out
+  eland_prf_85: SIGNOFF ERROR: build/signoff/eland_prf_85 holds files that signoff did not write; give another --out
+  eland_prf_eco: ERROR routing      5 of 6 items passed, 457 s
+          error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 342 STEP 5285 ;; see build/signoff/eland_prf_eco/routing/tile37.log
+  eland_prf_two_banks: SIGNOFF FAIL eland_prf_two_banks (not signed off): 28 passed; failed: gatesim
+  eland_prf_85_eco: SIGNOFF PASS eland_prf_85_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  eland_prf_two_banks_85: SIGNOFF PASS eland_prf_two_banks_85: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  OPEN check_rate_windows: missed, listed in tb/pending as two_banks_rate_windows
+  33 passed, 4 failed, 1 open
+
+- A first clone of the same commit had been started and stopped by hand. Its sign-off processes kept
+  running and wrote into the new clone's ``build/signoff/eland_prf`` and ``eland_prf_85`` (DRC and LVS
+  tracebacks), so both runs refused their folders.
+- ``eland_prf_eco`` ran beside three other sign-off runs, and the kernel's out-of-memory killer stopped
+  its router check and then the run itself, after LVS and before DRC, so it gave no verdict (``Out of
+  memory: Killed process ... (openroad.bin)``, then ``(python3)``). Two runs at a time, as make signoff
+  runs them, had never run short.
+- ``eland_prf_two_banks`` failed sign-off's gate-level bench alone: from the random start state seed2
+  the review run's short-events rate case gave 617 hits per kcycle against its bound of 639, 3.4% below,
+  on the synthesized and the routed netlist. It is the derivative's known rate shortfall.
+
+The stray folders were removed and the same command run again on the same build for each of the four
+(``signoff run signoff/NAME.toml -j 7 --record``). ``eland_prf``, ``eland_prf_85`` and ``eland_prf_eco``
+gave ``SIGNOFF PASS``. The derivative's two gate-level items were listed in ``tb/pending`` (commit
+33f0f23, which also lets make signoff print OPEN for such a run), and ``eland_prf_two_banks`` then gave
+``SIGNOFF OPEN`` (28 passed; open: gatesim). The recorded figures of all six are in ``runs/signoff.csv``.
+
+Release bars
+~~~~~~~~~~~~
+
+On the same build the four four-bank configurations were judged with the release bars, two or three at
+a time, by ``signoff run signoff/NAME.toml --release``. RELEASE_LINES The derivative was not judged
+with the release bars, since its 75 MHz configuration is open and the bars allow nothing open.
+
 Release 3.1
 -----------
 
