@@ -45,7 +45,17 @@ Release bars
 ~~~~~~~~~~~~
 
 On the same build the four four-bank configurations were judged with the release bars, two or three at
-a time, by ``signoff run signoff/NAME.toml --release``. RELEASE_LINES The derivative was not judged
+a time, by ``signoff run signoff/NAME.toml --release`` (21:15 to 22:28 UTC). Each ended ``SIGNOFF PASS`` with its
+lock check and its record check passed, so every recorded figure was met again::
+
+  SIGNOFF PASS eland_prf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS eland_prf_85: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS eland_prf_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS eland_prf_85_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Their whole outputs are in ``signoff_excerpts/*_release_3_2.txt``, the make output in
+``signoff_excerpts/make_signoff_release_3_2.txt``, and the reruns of the record in
+``signoff_excerpts/eland_prf_eco_record_3_2.txt`` and ``eland_prf_two_banks_record_3_2.txt``. The derivative was not judged
 with the release bars, since its 75 MHz configuration is open and the bars allow nothing open.
 
 Release 3.1
