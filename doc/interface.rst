@@ -3,8 +3,10 @@ Eland-PRF interface
 ===================
 
 Eland-PRF has four hit links, one road link, an APB3 slave and the test ports. The core runs on ``clk``
-(13.333 ns, or 11.765 ns in the 85 MHz grade) and the APB slave on ``pclk`` (40 ns), and the two clocks are asynchronous. A transfer on a
-valid/ready link happens at a rising ``clk`` edge at which both valid and ready are high. No port accepts a
+(13.333 ns, or 11.765 ns in the 85 MHz grade) and the APB slave on ``pclk`` (40 ns), and the two clocks are
+asynchronous. The hit and road links are point-to-point valid/ready links with the rules given here, and
+follow no bus standard. A transfer on a valid/ready link happens at a rising ``clk`` edge at which both
+valid and ready are high. A source may drop valid or change the word before it is taken. No port accepts a
 transfer while the logic behind it is in reset. The two-bank derivative is seen at the ports as the ECO
 revision, except as given in section Two-bank derivative.
 
@@ -170,8 +172,13 @@ address        name           access           reset         fields
 - ID reads 0x454C_0001 in the four-bank block, in both revisions, and 0x454C_0201 in the two-bank
   derivative. Software tells the bank count from ``ID[15:8]``.
 - ``started`` is 1 once the lanes have aligned after a reset or an enable that found them unaligned.
-  ``stopping`` is 1 from the clearing of enable while started until the block is drained. ``drained`` is
-  defined in the Eland-PRF specification, section Enable and drain.
+  ``stopping`` is 1 from the clearing of enable while started until the block is drained, or until the
+  lanes go on after enable is set again. ``drained`` is defined in the Eland-PRF specification, section
+  Enable and drain.
+- STATUS[15:8] shows the start tag S from the clk cycle after ``started`` rises, and 0 before, so one read
+  can show ``started`` set with [15:8] still 0.
+- A lane's stopped bit is 1 from its stop at Z until the lanes go on. The lane stopped bits are set only
+  by a stop at Z, so they read 0 after enable is cleared before the start.
 - A write of any value to LANE_ERRORS k clears its three fields. Each field saturates at 255.
 - ROAD_COUNT and EVENT_COUNT count at the output handshake. A counter read returns its value in the core
   cycle of the access.
@@ -183,7 +190,8 @@ address        name           access           reset         fields
 pslverr
 -------
 
-An access that ends with ``apb_pslverr`` has no effect and returns read data 0.
+An access that ends with ``apb_pslverr`` has no effect and returns read data 0, except an INDEX write cut
+by a core reset (section Where requests meet).
 
 ================================================  ==================================================
 access                                            outcome
@@ -233,7 +241,12 @@ kept                SRAM contents                                core state, con
 hit<k>_ready        low                                          unaffected
 road_valid          low                                          unaffected
 APB                 every access, and one in flight, ends with   ``apb_pready`` low, the core finishes an
-                    ``apb_pslverr``, but see below               access it has started
+                    ``apb_pslverr``. An access that the core     access it has started
+                    carried out before ``rst_n`` fell may still
+                    end OKAY, at the latest on the second pclk
+                    edge after the fall. A register that it
+                    wrote is then cleared by the reset, and an
+                    INDEX write stays.
 released            core on the second clk edge after ``rst_n``  APB side on the second pclk edge after
                     rises, APB side's copy on the third pclk     ``presetn`` rises
                     edge (two stages and one retiming flop)
@@ -241,9 +254,8 @@ released            core on the second clk edge after ``rst_n``  APB side on the
 
 - After a core reset CTRL is 0, so ``hit<k>_ready`` stays low until ``enable`` is written 1. A hit offered in
   the first cycle after the reset is not taken.
-- An access that the core carried out before ``rst_n`` fell can still end OKAY, at the latest on the second
-  pclk edge after the fall. The APB side sees the core reset only through its retimed copy, so the access
-  ends either OKAY with its read data or with ``apb_pslverr`` and read data 0, never with a mix of both.
+- The APB side sees the core reset only through its retimed copy, so an access cut by a core reset ends
+  either OKAY with its read data or with ``apb_pslverr`` and read data 0, never with a mix of both.
 - An access whose setup phase ends before the APB side's copy of the core reset is released ends with
   ``apb_pslverr``. This includes an access in the first pclk cycle after ``rst_n`` rises. After the reset the
   core ignores a request until it has seen the request low.
@@ -272,24 +284,26 @@ Where requests meet
    * - CTRL write while not drained
      - ``enable`` takes the written value. In the ECO revision ``dead_cap`` is kept. No error.
    * - enable cleared in mid-event
-     - The block latches Z, the newest event of which any lane has taken a word since the start, words
-       still held in a FIFO included. A word taken before the start counts once the lane takes it from its
-       FIFO, and a word discarded before the start or dropped as behind belongs to no event. Each lane
-       takes words up to the end-of-event word of Z, or one word of a later event, and then holds
-       ``hit<k>_ready`` low. Every event up to Z is completed and closed by its end-of-event road
-       word, and then the block is drained. A held word of a later event is processed after the next
-       enable.
+     - The block latches Z, the newest event of which any lane has taken a word at its link since the start,
+       words still held in a FIFO included, also those held over a drain. A word taken while the lane waits
+       for the start counts once its lookup takes it from the FIFO, and a word discarded before the start or
+       dropped as behind belongs to no event. Each lane takes words up to the end-of-event word of Z, or the
+       first word of a later event, and at most one word more, and then holds ``hit<k>_ready`` low. Every
+       event up to Z is completed and closed by its end-of-event road word, and then the block is drained. A
+       held word of a later event is processed once the lanes go on after the next enable.
    * - enable cleared before the first event has started
      - The block is drained at once. The next enable repeats the alignment, so each lane discards again
-       through its next end-of-event word.
+       through its next end-of-event word. Words already in a lane's FIFO are kept, and the next discard
+       begins with them.
    * - enable set again before drained
-     - The block runs on. Lanes that have stopped go on from Z + 1.
+     - The block runs on. Lanes that have stopped go on from Z + 1 once every lane has stopped at Z. A
+       clear of enable before then keeps Z.
    * - enable set after a drain
      - The lanes go on from Z + 1 without a new alignment.
    * - APB access against a core reset
-     - ``apb_pslverr``, unless the core carried out the access before ``rst_n`` fell, in which case it can
-       still end OKAY, at the latest on the second pclk edge after the fall. An INDEX write that the core had carried out before the reset may have been done,
-       because the SRAM keeps its contents, so the word holds its old or its written value.
+     - ``apb_pslverr``, except an access that the core carried out before ``rst_n`` fell (section Resets
+       at the ports). An INDEX write cut by a core reset may have been done even when it ends with
+       ``apb_pslverr``, because the SRAM keeps its contents, so the word holds its old or its written value.
    * - APB access against an APB reset
      - The transfer is abandoned. An access that the core has started is finished, and a write takes
        effect.
@@ -334,6 +348,6 @@ the ports and registers as follows.
   updates reach a bank in another order than in the four-bank block, so these fields can differ between
   the two blocks. Each block keeps to the rule of section Roads.
 - The event Z at which the block stops after ``CTRL.enable`` is cleared can differ between the two blocks.
-  Z is the newest event started when enable clears, and the lanes run ahead of one another differently
+  Z follows the rule of section Where requests meet, and the lanes run ahead of one another differently
   with two banks.
 - Order within an event stays free.

@@ -120,27 +120,31 @@ Enable and drain
 
 Hits are taken only while ``CTRL.enable`` is set, and while the block is stopping.
 
-- Clearing enable while started latches the stop tag Z, the newest event of which any lane has accepted a
-  word at its link, or taken a word from its FIFO, since the start or the last enable. Words accepted up to
-  one cycle after the write count. A word that a lane holds for the start counts once its lookup takes it
-  from the FIFO, and a word discarded before the start or dropped as behind belongs to no event. If there
-  is none, Z = T - 1 and nothing is left to finish.
+- Clearing enable while started latches the stop tag Z, the newest event of which any lane has accepted a word
+  at its link since the start, words still held in a FIFO included, also those held over a drain. Words
+  accepted up to one cycle after the write count. A word that a lane holds for the start counts once its
+  lookup takes it from the FIFO, and a word discarded before the start or dropped as behind belongs to no
+  event. If there is none, Z = T - 1 and nothing is left to finish.
 - Each link keeps its newest counted word with the event that follows it and takes a word as newer when
   it is not behind that event, the lookup's own rule. Z is found by measuring each lane's newest tag from
   the event before the oldest lane's current event and taking the largest distance, which orders tags up
   to 128 apart. A pairwise compare of the lanes' tags cannot, because it is not transitive there.
-- Each lane goes on accepting until it has accepted the end-of-event word of Z or any word of a later event.
-  Its sequencer stops once it has marked the end of Z. A word of a later event is held in the FIFO until
-  enable is set again.
+- Each lane goes on accepting until it has accepted the end-of-event word of Z or any word of a later event,
+  and may accept one word more, since ``hit<k>_ready`` comes from a flop and the link compares only the
+  registered word with Z. Its sequencer stops once it has marked the end of Z. A word of a later event is
+  held in the FIFO until the lanes go on after enable is set again. Malformed words and words behind the
+  lane's event are still dropped and counted, also after the drain.
 - The block is drained when enable is 0 and either the lanes have not started (still discarding or
   waiting), or all lanes have stopped and each candidate buffer, queue, bank pipeline, road queue and the
   skid buffer is empty. The end-of-event road word of Z has then left ``road_data``.
 - The threshold, the dead mask and the index SRAMs can be written only while drained, and the ECO bit
   changes only then. An index read uses the lookup port, so it is allowed only while drained too.
 - Clearing enable before the start stops the lanes at once and the block is drained. The next enable
-  repeats the discard and the start.
+  repeats the discard and the start. Words already in a lane's FIFO are kept, and the next discard begins
+  with them.
 - Setting enable after a drain lets the lanes go on from Z + 1 without a new alignment. Setting it before
-  the block is drained lets the block run on.
+  the block is drained lets the block run on. Lanes that have stopped go on from Z + 1 once every lane has
+  stopped at Z. A clear of enable before then keeps Z.
 
 Stopping at an event boundary is what makes a configuration change safe. A threshold changed from 6 to 4 in
 mid-event would lose a road on the event's remaining hits, and a change from 4 to 6 could fire one twice.
@@ -308,11 +312,12 @@ Each reset asserts asynchronously and is released through a two-flop synchronize
 
 - A core reset alone clears all core state and the configuration but not the SRAM contents, and holds
   ``hit<k>_ready`` and ``road_valid`` low. The APB side sees it through a synchronized copy of ``rst_n`` in
-  pclk and answers every access, including one in flight, with ``apb_pslverr`` and no effect until it ends.
-  An access that the core carried out before ``rst_n`` fell can still end OKAY, at the latest on the second
-  pclk edge after the fall, since every flop of the APB side sees the core reset only as that copy
-  retimed by one more flop, ``core_running`` (section Reset crossings).
-  After the reset the core ignores a request until it has seen the request low.
+  pclk and answers every access, including one in flight, with ``apb_pslverr`` until it ends. An access
+  that the core carried out before ``rst_n`` fell can still end OKAY, at the latest on the second pclk edge
+  after the fall, since every flop of the APB side sees the core reset only as that copy retimed by one
+  more flop, ``core_running`` (section Reset crossings). A register that such an access wrote is then
+  cleared by the reset, and an INDEX write stays, also when the access ends with ``apb_pslverr``. After the
+  reset the core ignores a request until it has seen the request low.
 - An APB reset alone clears only the APB side. The core finishes any access it has started, and a write
   takes effect.
 - Both together clear both sides. Either may be released first. If ``presetn`` rises first the APB side
