@@ -88,3 +88,34 @@ check_rate_windows: eco_source
 	for seed in $(RATE_WINDOWS_SEEDS); do \
 		$(call windows_run,four_banks 75 MHz seed $$seed,$(RTL) $(RATE_WINDOWS_BENCH),$(RATE_WINDOWS)/four_banks_75/$$seed,+seed=$$seed); done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# RATE SEED SWEEP
+# A record, not a check of the rates: the derivative's judged rate runs over seeds 1 to 30 at both
+# grades, each judged rate with its bound and how far below it, in one table. The bench's draws and
+# tolerance are those of sign-off. It fails when a run ends without a bench result or judges no rate,
+# never on a rate below its bound, which the table and its summary show.
+RATE_SWEEP := build/rate_sweep
+RATE_SWEEP_SEEDS := $(shell seq 1 30)
+RATE_SWEEP_TESTS := workload unequal review
+RATE_SWEEP_JOBS := 3
+RATE_SWEEP_GRADES := 75 85
+
+.PHONY: rate_seed_sweep
+
+rate_seed_sweep: SIM_TIMEOUT_S := 300
+rate_seed_sweep: SIM_THREADS := 4
+
+# $(call sweep_run,grade,test,seed,plusargs): one run in its own folder, its exit status kept
+sweep_run = folder=$(RATE_SWEEP)/$(1)/$(2)/$(3); rm -rf $$folder; \
+	$(call simulate,+define+ELAND_TWO_BANKS $(ECO_RTL) $(addprefix $(ECO_SOURCE)/,$(RATE_WINDOWS_BENCH)),eland_tb,$$folder,+test=$(2) +seed=$(3) $(4)); \
+	echo $$? > $$folder/status
+
+rate_seed_sweep: eco_source
+	@period_85="$(RATE_WINDOWS_PERIOD_85)"; [ -n "$$period_85" ] || { echo "no clk period in design_two_banks_85.json"; exit 1; }; \
+	running=0; for grade in $(RATE_SWEEP_GRADES); do \
+		plus=""; [ $$grade = 85 ] && plus="+period_ns=$$period_85"; \
+		for test in $(RATE_SWEEP_TESTS); do for seed in $(RATE_SWEEP_SEEDS); do \
+			( $(call sweep_run,$$grade,$$test,$$seed,$$plus) ) & running=$$((running + 1)); \
+			if [ $$running -ge $(RATE_SWEEP_JOBS) ]; then wait; running=0; fi; \
+		done; done; done; wait; \
+	python3 tb/rate_sweep_table.py $(RATE_SWEEP) "$(RATE_SWEEP_GRADES)" "$(RATE_SWEEP_TESTS)" "$(RATE_SWEEP_SEEDS)"
