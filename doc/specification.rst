@@ -798,17 +798,17 @@ The bound is that of a bank that never idles, and the derivative's banks do idle
 event ahead of the oldest open event, and a page waits while its closing marker passes the pipeline, so
 a bank can stand with only entries of E + 2 at its heads, or with a lane held by a full queue of the
 other bank. On the default draws of the bench every run lies within 1.7% of its bound. Over 30 further
-seeds of the workload, unequal and review runs, 3 of 180 judged rates fell 3.1% to 4.5% below their
-bound (short events at seed 17, the review's rate case at seed 2, one link empty at seed 24). Read from
-the arbiters' grant counts, the busier bank of the review case at seed 2 was idle in 75 of 1,432 cycles
-(45 with only entries of E + 2 at its heads, 14 while a page cleared, 13 with no entry, 3 issuing the
-closing marker alone), and the busier bank changed from event to event. These seeds were run on the RTL
-of release 3.1. The banks keep the four-bank block's queue depth and run-ahead (see the unequal windows
-run below), so the bench keeps the default draws and these seeds stay listed as a known shortfall of the
-design against the ideal bound. At 85 MHz
-the other ratio of ``clk`` to ``pclk`` moves the draws. Over the same seeds 1 of 180 judged rates fell
-3.5% short there (the unequal run's lane 0 case at seed 4, on the lane term), and the three seeds above
-passed.
+seeds of the workload, unequal and review runs in the simulator (``make rate_seed_sweep``,
+runs/rate_seed_sweep.rst), 3 of 180 judged rates fell 3.1% to 4.5% below their bound at 75 MHz (short
+events at seed 17, the review's rate case at seed 2, one link empty at seed 24), and 1 of 180 at 85 MHz
+(one link empty at seed 24, 3.1%). Sign-off's bench, built in Verilator, draws other traffic from the same
+seeds: none of 180 fell short at 75 MHz (worst 2.7%) and 1 of 180 at 85 MHz (the unequal run's lane 0 case
+at seed 4, 3.5%, on the lane term). Read from the arbiters' grant counts on the RTL of release 3.1, the
+busier bank of the review case at seed 2 was idle in 75 of 1,432 cycles (45 with only entries of E + 2 at
+its heads, 14 while a page cleared, 13 with no entry, 3 issuing the closing marker alone), and the busier
+bank changed from event to event. The banks keep the four-bank block's queue depth and run-ahead (see the
+unequal windows run below), so the bench keeps the default draws and these seeds stay listed as a known
+shortfall of the design against the ideal bound.
 
 The unequal windows run (``+test=unequal_windows``) judges the bound window by window on unequal links.
 Lane 0 carries 16 hits per event and every other lane 8, with THRESHOLD 6, no dead layer, links that
