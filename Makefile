@@ -621,7 +621,7 @@ SIGNOFF_CHECKS_two_banks := two_banks_check_floorplan two_banks_check_clock two_
 	two_banks_check_reset_crossings two_banks_handoff
 # Own checks of a target that is missed and listed in tb/pending, each with its row's key. They run and
 # print, and do not fail the run while listed; one that passes must have its row removed.
-SIGNOFF_OPEN_CHECKS := check_rate_windows:two_banks_rate_windows
+SIGNOFF_OPEN_CHECKS := check_rate_windows:two_banks_rate_windows check_random_bank_windows:two_banks_random_bank_windows
 TWO_BANKS_FINAL_NETLIST := build/two_banks/flow/results/sky130hd/eland_prf/base/6_final.v
 signoff: export SIGNOFF_CHECKS_base := $(SIGNOFF_CHECKS_base)
 signoff: export SIGNOFF_CHECKS_eco := $(SIGNOFF_CHECKS_eco)

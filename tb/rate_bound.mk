@@ -59,16 +59,19 @@ RATE_WINDOWS_PERIOD_85 = $(shell python3 -c 'import json; print(*(clock["period_
 
 check_rate_windows: SIM_TIMEOUT_S := 300
 
-# $(call windows_run,label,sources with the bench last,work folder,plusargs): one run of the unequal
-# windows, with its window notes printed; every case must have judged its window.
-windows_run = rm -rf $(3); start=$$(date +%s); \
-	$(call simulate,$(2),eland_tb,$(3),+test=unequal_windows $(4)); \
-	status=$$?; seconds=$$(($$(date +%s) - start)); log=$(3)/simulation.log; [ -f $$log ] || : > $$log; \
+# $(call windows_simulate,sources with the bench last,work folder,plusargs): one windows run, its
+# exit status kept beside its log
+windows_simulate = rm -rf $(2); $(call simulate,$(1),eland_tb,$(2),$(3)); echo $$? > $(2)/status
+
+# $(call windows_judge,label,test,work folder): one finished windows run, with its window notes
+# printed; every case must have judged its window.
+windows_judge = log=$(3)/simulation.log; [ -f $$log ] || : > $$log; \
+	status=$$(cat $(3)/status 2>/dev/null); [ -n "$$status" ] || status=1; \
 	sed -n "s/^note: \(.* window .*\)/note: $(1) \1/p" $$log; \
 	bench=$$(grep -m1 -oE "^BENCH (PASS|FAIL)" $$log); \
-	cases=$$(grep -cE "^CASE unequal_windows_[0-9]+ (PASS|FAIL)" $$log); \
-	windows=$$(grep -cE "^note: unequal_windows_[0-9]+ window [0-9]+ \([0-9]+ cycles\): " $$log); \
-	worst=$$(sed -n 's/^note: unequal_windows_.*, \(-\{0,1\}[0-9.]*\)% below$$/\1/p' $$log | sort -g | tail -1); \
+	cases=$$(grep -cE "^CASE $(2)_[0-9]+ (PASS|FAIL)" $$log); \
+	windows=$$(grep -cE "^note: $(2)_[0-9]+ window [0-9]+ \([0-9]+ cycles\): " $$log); \
+	worst=$$(sed -n 's/^note: $(2)_.*, \(-\{0,1\}[0-9.]*\)% below$$/\1/p' $$log | sort -g | tail -1); \
 	case $$worst in -*) worst="$${worst\#-}% above";; *) worst="$$worst% below";; esac; \
 	if [ $$status -eq 124 ]; then verdict 1 "$(1): timed out after $(SIM_TIMEOUT_S) s"; \
 	elif [ -z "$$bench" ]; then verdict 1 "$(1): no bench result, exit status $$status, see $$log"; \
@@ -76,7 +79,14 @@ windows_run = rm -rf $(3); start=$$(date +%s); \
 		verdict 1 "$(1): $$windows windows judged in $$cases cases, $$bench, see $$log"; \
 	elif [ "$$bench" != "BENCH PASS" ] || [ $$status -ne 0 ]; then \
 		verdict 1 "$(1): $$bench, worst of $$windows windows $$worst its bound, see $$log"; \
-	else verdict 0 "$(1): worst of $$windows windows $$worst its bound, in $$seconds s"; fi
+	else verdict 0 "$(1): worst of $$windows windows $$worst its bound$${seconds:+, in $$seconds s}"; fi
+
+# $(call windows_run,label,sources with the bench last,work folder,plusargs): one unequal windows run,
+# judged
+windows_run = start=$$(date +%s); \
+	$(call windows_simulate,$(2),$(3),+test=unequal_windows $(4)); \
+	seconds=$$(($$(date +%s) - start)); \
+	$(call windows_judge,$(1),unequal_windows,$(3))
 
 check_rate_windows: eco_source
 	@passed=0; failed=0; $(verdict_function); period_85="$(RATE_WINDOWS_PERIOD_85)"; \
@@ -119,3 +129,45 @@ rate_seed_sweep: eco_source
 			if [ $$running -ge $(RATE_SWEEP_JOBS) ]; then wait; running=0; fi; \
 		done; done; done; wait; \
 	python3 tb/rate_sweep_table.py $(RATE_SWEEP) "$(RATE_SWEEP_GRADES)" "$(RATE_SWEEP_TESTS)" "$(RATE_SWEEP_SEEDS)"
+
+# RANDOM BANK WINDOWS
+# The unequal windows' links on an index whose entries take their bank at random, so that one cell
+# can give all its updates to one bank. The derivative at both grades and the four-bank block run it
+# over twenty seeds, three runs at a time. It stands in no design description for the reason above.
+RANDOM_BANK_WINDOWS := build/random_bank_windows
+RANDOM_BANK_WINDOWS_SEEDS := $(shell seq 1 20)
+RANDOM_BANK_WINDOWS_JOBS := 3
+RANDOM_BANK_WINDOWS_RUNS := two_banks_75 two_banks_85 four_banks_75
+
+.PHONY: check_random_bank_windows
+
+check_random_bank_windows: SIM_TIMEOUT_S := 300
+check_random_bank_windows: SIM_THREADS := 4
+
+check_random_bank_windows: eco_source
+	@passed=0; failed=0; $(verdict_function); period_85="$(RATE_WINDOWS_PERIOD_85)"; \
+	[ -n "$$period_85" ]; verdict $$? "85 MHz grade: clk period $${period_85:-not found} ns in design_two_banks_85.json"; \
+	two_banks="+define+ELAND_TWO_BANKS $(ECO_RTL) $(addprefix $(ECO_SOURCE)/,$(RATE_WINDOWS_BENCH))"; \
+	four_banks="$(RTL) $(RATE_WINDOWS_BENCH)"; \
+	running=0; for run in $(RANDOM_BANK_WINDOWS_RUNS); do for seed in $(RANDOM_BANK_WINDOWS_SEEDS); do \
+		case $$run in two_banks_*) sources=$$two_banks;; *) sources=$$four_banks;; esac; \
+		plus=""; [ $$run = two_banks_85 ] && plus="+period_ns=$$period_85"; \
+		( $(call windows_simulate,$$sources,$(RANDOM_BANK_WINDOWS)/$$run/$$seed,+test=random_bank_windows +seed=$$seed $$plus) ) & \
+		running=$$((running + 1)); if [ $$running -ge $(RANDOM_BANK_WINDOWS_JOBS) ]; then wait; running=0; fi; \
+	done; done; wait; \
+	for run in $(RANDOM_BANK_WINDOWS_RUNS); do \
+		label=$$(echo $$run | sed 's/_\([0-9]*\)$$/ \1 MHz/'); \
+		for seed in $(RANDOM_BANK_WINDOWS_SEEDS); do \
+			$(call windows_judge,$$label seed $$seed,random_bank_windows,$(RANDOM_BANK_WINDOWS)/$$run/$$seed); done; \
+		judged=0; short=0; runs_short=0; worst=""; \
+		for seed in $(RANDOM_BANK_WINDOWS_SEEDS); do log=$(RANDOM_BANK_WINDOWS)/$$run/$$seed/simulation.log; \
+			[ -f $$log ] || continue; \
+			judged=$$((judged + $$(grep -c "^note: random_bank_windows_[0-9]* window " $$log))); \
+			count=$$(grep -c "^ERROR .*below the bound .* by more than" $$log); short=$$((short + count)); \
+			[ $$count -eq 0 ] || runs_short=$$((runs_short + 1)); \
+			sed -n "s/^note: random_bank_windows_[0-9]* window \([0-9]*\) .*, \(-\{0,1\}[0-9.]*\)% below$$/\2 seed $$seed, window \1/p" $$log; \
+		done > $(RANDOM_BANK_WINDOWS)/$$run/windows.txt; \
+		worst=$$(sort -g $(RANDOM_BANK_WINDOWS)/$$run/windows.txt | tail -1 | sed 's/^\([0-9][^ ]*\) \(.*\)/\1% below (\2)/; s/^-\([^ ]*\) \(.*\)/\1% above (\2)/'); \
+		echo "$$label: $$short of $$judged windows below the bound by more than the tolerance, in $$runs_short runs, worst $${worst:-not found}"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
