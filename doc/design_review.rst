@@ -131,4 +131,4 @@ cases run on the RTL and a listing of the crossings of each reset into the other
    "F1", "The stop tag Z could be taken from the wrong word, and the stop then never ended. A lane's next word 127 events ahead of its event (after the end-of-event word of 37 the lane is at 38, and a word of 165 arrives) is 128 ahead of the last word's tag, so the link took it as behind and its newest tag stayed at 37. A first end-of-event word 127 events behind the other lanes' left that lane's tag behind too, and a word discarded before the start (a hit of T + 30 ahead of the end-of-event word of T - 1) set Z 30 events ahead of the traffic. The pairwise compare of the four lanes' tags is not transitive for tags 128 apart, so it could not recover.", "high", "Each link keeps its newest counted word with the event after it and judges a word by the lookup's own rule. Words taken before the start count only as the lookup takes them from the FIFO. Z is the largest distance of the lanes' newest tags from the event before the oldest lane's current one. Every word must lie at most 127 events ahead of the lane furthest behind (specification, section Events and pages).", "the stop_tag cases in the control_stop_tag run of every design description (127 ahead on lanes 3 and 0, 127 ahead in mid-event, 127 behind at the start, a discarded hit 30 ahead, and controls at 126 behind and 100 ahead), which hang on the RTL of release 3.1"
    "F2", "The core reset cleared the APB side's acknowledge synchronizer asynchronously, at any phase of pclk, and its output fed the request flop, ``apb_pready``, the enable of ``apb_pslverr`` and the read data clock gate by separate paths. A core reset just before the completing pclk edge could let them disagree, so a read could end OKAY with the previous transfer's data, or ``apb_pready`` go metastable. No zero-delay simulation shows it.", "high", "The synchronizer is cleared on pclk while ``core_running`` is low, so every flop of the APB side sees the core reset only as that retimed level. An access that the core carried out before ``rst_n`` fell can still end OKAY, at the latest on the second pclk edge after the fall.", "make check_reset_crossings (every pin of the other clock domain that each reset reaches in the synthesized netlists) and its self-test on a netlist with the asynchronous clear put back, and the core-reset sweeps of the resets and review runs"
    "F3", "The configuration paths check split a run's plusargs at spaces, so the entry ``+test=backpressure +seed=3`` became a second backpressure run and a workload run at seed 3. The backpressure run at seed 3, which gives second updates on page 1, was never judged by the checker behind the two-cycle exception.", "medium", "Each description entry is one run under its own name, and the check fails when a run named in a description is not made.", "make check_config_paths (each revision and the derivative) and make check_config_paths_selftest, in CI"
-   "F4", "On unequal links with the lane and bank terms of the rate bound close together, the derivative falls more than 3% below its bound in some windows of 6,000 cycles (up to 5.5% over seeds 1 to 20). A lane held by a full queue of one bank leaves the other bank idle.", "medium", "Not mended. Candidate queues of 16 entries brought every window of seeds 1 to 5 within 1.4% of its bound, but drew 84.343 mW at 85 MHz against the goal of 83.4 mW, so the derivative keeps 8 entries and the miss is listed in tb/pending with its figures.", "make check_rate_windows (the unequal windows run over five seeds on the derivative at both grades and on the four-bank block), run by make signoff as a listed miss"
+   "F4", "On unequal links with the lane and bank terms of the rate bound close together, the derivative falls more than 3% below its bound in some windows of 6,000 cycles, by up to 5.5% over seeds 1 to 20 when each entry takes the bank of its position's parity, and by up to 9.1% over seeds 1 to 200 when each entry draws its bank at random. The shortfall depends on how the index spreads a cell's entries over the two banks, so no figure bounds it. A lane held by a full queue of one bank leaves the other bank idle.", "medium", "Not mended. Candidate queues of 16 entries still left windows 3.5% short on the random bank index and drew 84.343 mW at 85 MHz against the goal of 83.4 mW, so the derivative keeps 8 entries and the miss is listed in tb/pending with its worst known figures.", "make check_rate_windows and make check_random_bank_windows (the unequal windows run over five seeds and the random bank windows run over twenty, on the derivative at both grades and on the four-bank block), run by make signoff as listed misses"

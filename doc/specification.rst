@@ -817,17 +817,35 @@ valid with probability 2.9/8, cares for no fine bit and takes the bank of its po
 gives about 2.9 updates shared equally by the two banks. Eight windows of 6,000 cycles are taken, each
 after 1,000 cycles of running on an index drawn afresh.
 
-The derivative misses its rate target on this traffic. Over seeds 1 to 20, 20 of 160 windows fell more
-than 3% below their bound at each grade, in 17 of the 20 runs at 75 MHz and 16 at 85 MHz, and the worst
-fell 5.5% short (seed 13, window 2, 582.0 hits per kcycle against a bank term of 615.7 and a lane term
-of 624.5). Over seeds 1 to 5, which ``make check_rate_windows`` runs, 4 of 40 windows fell short at each
-grade, by up to 3.9%. The shortfall is largest where the two terms lie close together, so that lane 0 and
-the busier bank both have to run without a gap, and a lane held by one bank's full queue leaves the other
-bank idle. Candidate queues of 16 entries brought every window of seeds 1 to 5 within 1.4% of its bound,
-but that layout drew 84.343 mW at 85 MHz against the goal of 83.4 mW, so the derivative keeps queues of
-8 entries and the miss stands in ``tb/pending``. The four-bank block met every window. The run is not in
-the design descriptions, because it fails the derivative, which would fail the sign-off bench and its
-mutants.
+The random bank windows run (``+test=random_bank_windows``) has the same links and windows, and draws
+the index otherwise. Each layer uses one superstrip from each group of four, 16 in all, and each entry
+draws its pattern ID, and with it its bank, at random. The valid entries of one cell can therefore all
+fall on one bank, while over the whole index both banks take about equal shares.
+
+The derivative misses its rate target on both runs. Its shortfall depends on how the index spreads the
+entries of a cell over the two banks, and it grows with the number of indexes drawn, so no figure bounds
+it. The figures below are the worst found, not a limit.
+
+===================  ==============  ===========================  ==================================
+run                  seeds           windows more than 3% short   worst window
+===================  ==============  ===========================  ==================================
+unequal windows      1 to 5          4 of 40 at each grade        3.9% (seed 1)
+unequal windows      1 to 20         20 of 160 at each grade      5.5% (seed 13, window 2)
+random bank windows  1 to 20         63 of 160 at each grade      7.5% (seed 14, window 3)
+random bank windows  1 to 200        573 of 1,600 at 75 MHz       9.1% (seed 192, window 3)
+random bank windows  1 to 200        574 of 1,600 at 85 MHz       9.0% (seed 192, window 3)
+===================  ==============  ===========================  ==================================
+
+``make check_rate_windows`` runs the first row and ``make check_random_bank_windows`` the third, and
+both fail (runs/random_bank_windows.rst). The worst window of the random bank windows run passed 567.0
+hits per kcycle against a lane term of 623.5 and a bank term of 627.6. The shortfall is largest where
+the two terms lie close together, so that lane 0 and the busier bank both have to run without a gap. A
+lane held by a full queue of one bank also stops its entries for the other bank, which then idles.
+Deeper queues narrow the shortfall but do not remove it. Queues of 16 entries left windows of the random
+bank windows run 3.5% short (seeds 55 and 192) and their layout drew 84.343 mW at 85 MHz against the
+goal of 83.4 mW, so the derivative keeps queues of 8 entries and both misses stand in ``tb/pending``.
+The four-bank block met every window of both runs. Neither run is in the design descriptions, because
+each fails the derivative, which would fail the sign-off bench and its mutants.
 
 Update loop
 -----------
@@ -992,8 +1010,8 @@ and ``ELAND_TWO_BANKS`` defined. It changed once since, with the four-bank block
 and the APB side's acknowledge synchronizer (the Eland-PRF design review, rows F1 and F2). ``make
 two_banks_frozen_compare`` gives the frozen copy the synchronizer's change and then finds no difference
 at any port over the bench's runs, which none of the stop tag's changed cases reaches. The rate
-shortfall on unequal links (section Rates) is left to the design, since deeper queues would take its
-power over the goal at 85 MHz. Its die area is 2,530.92 x 1,697.28 um = 4,295,641 um2, derived above,
+shortfall on unequal links (section Rates) is left to the design, since queues deep enough to narrow it
+would take its power over the goal at 85 MHz. Its die area is 2,530.92 x 1,697.28 um = 4,295,641 um2, derived above,
 and its locked limits hold it as a goal of 4,250,000 to 4,340,000 um2.
 
 Verification
