@@ -79,5 +79,18 @@ judged in 7 cases``. The limit is now 200,000 cycles, because loading 16 superst
 longer in core cycles at 85 MHz. The unequal windows run gave the same logs before and after the bench
 change, apart from one warning's line number (``make check_rate_windows``, 15 runs).
 
+``make signoff`` on a clean checkout of commit 3b9544f, which carries this bench, rebuilt the three
+layouts and ended in 88 minutes with 36 passed, 0 failed and 3 open. Every own check passed, and so did
+the record step of each configuration (20 of 20 items)::
+
+  eland_prf_two_banks: SIGNOFF OPEN eland_prf_two_banks (not signed off): 29 passed; open: gatesim; not applicable: frozen, rebuilt, levels, faults
+  eland_prf_two_banks_85: SIGNOFF PASS eland_prf_two_banks_85: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  OPEN check_rate_windows: missed, listed in tb/pending as two_banks_rate_windows
+  OPEN check_random_bank_windows: missed, listed in tb/pending as two_banks_random_bank_windows
+  36 passed, 0 failed, 3 open
+
+The four four-bank configurations gave SIGNOFF PASS. The derivative's open item at 75 MHz is the listed
+gate-level review case from seed2.
+
 Not run: sign-off's bench binaries were not run on this test, so the figures are the simulator's only,
 and no grant counts were read in these runs.
